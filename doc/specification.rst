@@ -1,0 +1,757 @@
+Lagan-MOD specification
+=======================
+
+Lagan-MOD is the OFDM modulator of a single-program DRM30 exciter for
+medium-wave and shortwave transmitters. It accepts constellation cells from
+the channel coder, interleaves the MSC cells over five multiplex frames, maps
+every cell and inserts the reference pilots, and then reduces the peak power
+of each OFDM symbol by iterative clipping with tone reservation and active
+constellation extension. Each finished symbol leaves with its cyclic prefix
+as a 16-bit I/Q stream towards the converter, starting at the symbol strobe
+after its own.
+
+The block ``lagan_mod`` is one flat level in IHP SG13G2 with a core clock of
+85 MHz, about 31,000 standard cells and nine single-port SRAM macros. Ports
+and ring registers are listed in the interface description; this document
+gives the function, the number formats, the memory maps and the physical plan.
+The reference model in ``model/`` follows this document bit for bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 11.764 ns (85 MHz), 50 ns in scan shift
+     - every unit except the ring
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - ``ring_config`` and the ring side of ``config_sync``
+
+The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and
+``ring_rst_n`` the ring domain. Both are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. With ``test_mode`` high
+the synchronizers pass the pins straight through, so scan controls both
+resets.
+
+A core reset alone clears the datapath, the sequencer, the status counters and
+the interleaver's slot tags, lowers ``cell_ready`` and ``iq_valid``, and
+refills the twiddle table. The ring registers keep their contents. After the
+release the ring sends its current register set again, and ``cell_ready``
+stays low until that set has arrived in the core. No symbol starts before the
+set has arrived and the twiddle table is full.
+
+A ring reset alone returns every ring register to its reset value. The core
+keeps its active set until the ring, after its reset ends, sends the reset
+values like any update. The core therefore only ever uses a complete set.
+
+Configuration
+-------------
+
+A register set holds the fields below. The ring register map (bit positions,
+reset values) is in the interface description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - mode
+     - 2
+     - robustness mode A (0) to D (3)
+   * - occupancy
+     - 2
+     - spectrum occupancy 0 to 3 (4.5, 5, 9, 10 kHz)
+   * - msc_qam
+     - 1
+     - MSC constellation, 0 for 16-QAM, 1 for 64-QAM
+   * - sdc_qam
+     - 1
+     - SDC constellation, 0 for 4-QAM, 1 for 16-QAM
+   * - iterations
+     - 5
+     - peak-reduction iterations per symbol, values above 16 act as 16
+   * - floor_enable
+     - 1
+     - reserved in the base revision (shift flop only, no function)
+   * - threshold
+     - 15
+     - clip threshold T in output LSB
+   * - step
+     - 16
+     - correction step, mu = step / 65536
+   * - tone_count
+     - 5
+     - reserved tones in use, values above 16 act as 16
+   * - tone[0..15]
+     - 9 each
+     - reserved tone carrier index k, two's complement (-256 to 255)
+
+Mode, occupancy and the two constellations form the frame format. A new frame
+format applies from the next super frame that starts at the coder port. The
+other fields apply from the next symbol assembled, except when the active set's
+frame format differs from that of the super frame being assembled: the symbols
+of that super frame then use the fields of the set that was active when the
+super frame started at the coder port. All fields of one set therefore change
+at the same symbol, and a change never splits a symbol.
+
+Modes C and D are defined by DRM30 for 10 kHz only. In those modes every
+occupancy value acts as occupancy 3.
+
+Frame structure
+---------------
+
+Every mode runs a 4096-point transform at its own sample rate, 4096 / Tu. The
+converter resamples. The guard interval is rounded to whole samples because
+4096 Tg / Tu is not an integer in modes A, C and D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tu (ms)
+     - Guard Ng (samples)
+     - Symbol (samples)
+     - Symbols per frame Ns
+     - Nominal symbol period (clk cycles)
+   * - A
+     - 24
+     - 455
+     - 4551
+     - 15
+     - 2,266,667
+   * - B
+     - 21 1/3
+     - 1024
+     - 5120
+     - 15
+     - 2,266,667
+   * - C
+     - 14 2/3
+     - 1489
+     - 5585
+     - 20
+     - 1,700,000
+   * - D
+     - 9 1/3
+     - 3218
+     - 7314
+     - 24
+     - 1,416,667
+
+A transmission frame has Ns symbols, numbered s = 0 to Ns-1. A super frame
+has three transmission frames, numbered f = 0 to 2.
+
+Carrier map
+~~~~~~~~~~~
+
+A carrier index k names bin k mod 4096 of the transform. The used carriers
+of a mode and occupancy run from kmin to kmax, less the DC carriers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Occupancy 0
+     - 1
+     - 2
+     - 3
+     - DC carriers
+   * - A
+     - 2 to 102
+     - 2 to 114
+     - -102 to 102
+     - -114 to 114
+     - -1, 0, 1
+   * - B
+     - 1 to 91
+     - 1 to 103
+     - -91 to 91
+     - -103 to 103
+     - 0
+   * - C
+     - -69 to 69
+     - -69 to 69
+     - -69 to 69
+     - -69 to 69
+     - 0
+   * - D
+     - -44 to 44
+     - -44 to 44
+     - -44 to 44
+     - -44 to 44
+     - 0
+
+Each used carrier of symbol s takes the first class that applies:
+
+1. Frequency reference, in every symbol, at k = +-f for the three carriers f
+   of 750, 2250 and 3000 Hz (A: 18, 54, 72; B: 16, 48, 64; C: 11, 33, 44;
+   D: 7, 21, 28).
+2. Time reference, in symbol 0 only, at k = +-(f - 1) and +-(f + 1) for each
+   frequency reference f.
+3. Gain reference, where (k - k0 - x (s mod y)) mod (x y) = 0, with
+   (x, y, k0) = (4, 5, 2) in A, (2, 3, 1) in B, (2, 4, 1) in C and (1, 3, 1)
+   in D.
+4. Data, every other used carrier.
+
+Data carriers take FAC, SDC, MSC and dummy cells in this order:
+
+- FAC: in each transmission frame, starting at symbol 2, the data carriers
+  with kf <= k <= kf + 12, in order of s and then k, until NFAC cells are
+  placed. kf is 26 (A), 22 (B), 14 (C), 8 (D). NFAC is 65 in A and B and 52
+  in C and D.
+- SDC: in transmission frame 0 of a super frame, every data carrier of
+  symbols 0 and 1 (A, B) or 0 to 2 (C, D) that is not FAC.
+- MSC: every other data carrier of the super frame, in order of f, s and k.
+  These NSFA positions take the three multiplex frames of NMUX = floor(NSFA
+  / 3) cells one after another, and the last NL = NSFA - 3 NMUX positions take
+  dummy cells.
+
+The counts that follow from these rules are fixed per mode and occupancy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, occupancy
+     - Used carriers
+     - NSDC
+     - NFAC
+     - NSFA
+     - NMUX
+     - NL
+   * - A 0
+     - 101
+     - 179
+     - 65
+     - 3802
+     - 1267
+     - 1
+   * - A 1
+     - 113
+     - 202
+     - 65
+     - 4292
+     - 1430
+     - 2
+   * - A 2
+     - 202
+     - 361
+     - 65
+     - 7796
+     - 2598
+     - 2
+   * - A 3
+     - 226
+     - 407
+     - 65
+     - 8776
+     - 2925
+     - 1
+   * - B 0
+     - 91
+     - 140
+     - 65
+     - 2920
+     - 973
+     - 1
+   * - B 1
+     - 103
+     - 160
+     - 65
+     - 3350
+     - 1116
+     - 2
+   * - B 2
+     - 182
+     - 283
+     - 65
+     - 6038
+     - 2012
+     - 2
+   * - B 3
+     - 206
+     - 323
+     - 65
+     - 6898
+     - 2299
+     - 1
+   * - C
+     - 138
+     - 322
+     - 52
+     - 6416
+     - 2138
+     - 2
+   * - D
+     - 88
+     - 147
+     - 52
+     - 3609
+     - 1203
+     - 0
+
+``model/tables.py`` computes this table from the rules, and the RTL package
+``lagan_pkg`` holds the same constants.
+
+Cell mapping and pilot values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Values are 16-bit two's complement per component, with the average power of a
+data cell at 4096 squared. A 6-bit cell index maps to levels on I and Q:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - I code
+     - Q code
+     - Level of code c
+     - Component values
+   * - 64-QAM
+     - index[5:3]
+     - index[2:0]
+     - 2c - 7
+     - +-632, +-1896, +-3160, +-4424
+   * - 16-QAM
+     - index[3:2]
+     - index[1:0]
+     - 2c - 3
+     - +-1295, +-3886
+   * - 4-QAM
+     - index[1]
+     - index[0]
+     - 2c - 1
+     - +-2896
+
+A level L maps to the listed value of its magnitude with the sign of L. MSC
+cells use msc_qam, SDC cells sdc_qam, and FAC cells 4-QAM. A dummy cell is
+index 0 of the MSC constellation. The outer levels (4424, 3886, 2896) differ
+from each other and from every pilot value, which the tone mask relies on.
+
+A pilot has the value a (sI + j sQ), with a = 4096 for power 2 and a = 5793
+for power 4. The phase code q gives (sI, sQ) as (+1, +1), (-1, +1), (-1, -1)
+and (+1, -1) for q = 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilot
+     - Power
+     - q
+   * - frequency reference
+     - 2
+     - abs(k) mod 4
+   * - time reference
+     - 2
+     - (k (k + 1) / 2 + 1) mod 4
+   * - gain reference
+     - 4 where k - kmin < x y or kmax - k < x y, else 2
+     - (k (k + 1) / 2 + s) mod 4
+
+Here mod gives a result from 0 to 3 for negative operands too.
+
+Unused carriers hold 0. A reserved tone is a carrier index from the tone list
+that the carrier map leaves unused (outside kmin to kmax, or a DC carrier). A
+tone that names a pilot or data carrier is ignored, and so is every entry
+beyond tone_count.
+
+Input
+-----
+
+The coder sends one cell per transfer on ``cell_data`` (bits 5:0 the index,
+7:6 the type: 0 MSC, 1 SDC, 2 FAC, 3 reserved) with a valid/ready handshake.
+A transfer happens in a cycle in which ``cell_valid`` and ``cell_ready`` are
+both high. ``cell_frame`` is read only in such a cycle and marks the first
+cell of a transmission frame.
+
+Each transmission frame at the port carries, in this order: the NSDC SDC cells
+if it is frame 0 of a super frame, the NFAC FAC cells, and the NMUX MSC cells
+of one multiplex frame. The first transmission frame of a super frame is
+therefore recognised by an SDC cell with ``cell_frame`` high. The block takes
+the frame format (and the rest of the active set) at that cell, and the counts
+follow from it until the next super frame starts.
+
+After a core reset, and whenever the block waits for a frame start, cells are
+accepted and discarded until an SDC cell with ``cell_frame`` high arrives.
+A cell whose type does not match the expected order, or a ``cell_frame``
+inside a frame, is a framing error: the error is counted, the frame being
+received is dropped (its slot stays empty), and the block waits for the next
+super frame start, taking the offending cell as that start if it qualifies.
+Type 3 cells are framing errors too.
+
+``cell_ready`` is low during a core reset, until the first register set has
+arrived, and while the buffer that the next cell belongs to is still in use
+by the assembler. The coder may therefore send the next multiplex frame as
+soon as ``cell_ready`` allows; the block holds it back by at most one frame
+ahead of the frame being assembled.
+
+Cell interleaving
+-----------------
+
+MSC cells are long-interleaved over D = 5 multiplex frames as DRM30 defines
+it. Multiplex frames are counted r = 0, 1, 2 and so on from the reset. Cell i
+(0 <= i < NMUX) of interleaved frame r is
+
+    y_r(i) = x_(r - (i mod 5))(P(i))
+
+where x_m(j) is cell j of multiplex frame m as received. P is generated on the
+fly: with s = 2^ceil(log2 NMUX), q = s / 4 - 1, P(0) = 0 and, for i >= 1, P(i)
+is the first value of the sequence p = (5 p + q) mod s, started from P(i - 1),
+that is below NMUX.
+
+The interleaver keeps six slots, one for each multiplex frame being read (r - 4
+to r) and one being written (r + 1). Each slot has a valid bit and the frame
+format it was written under. A source frame is empty when its slot is not
+valid, when its format differs from that of frame r, or when it was never
+received (after a reset, frames before the first one). A core reset clears
+every valid bit; a change of frame format clears none.
+
+An empty source gives a pseudo-random index instead of the macro's contents,
+so that empty frames do not put the same point on many carriers. A 15-bit
+register g, set to all ones at the start of each interleaved frame, gives
+index g[5:0] for cell i and then steps once for every cell, empty or not:
+g = {g[13:0], g[14] xor g[13]}.
+
+SDC cells of the super frame and FAC cells of each transmission frame are not
+interleaved. They are kept in two buffers each, one being read and one being
+written.
+
+Interleaver memory map
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2048x64 macro holds ten 6-bit cells per word, cell n of a buffer in word
+base + n / 10 at bits 6 (n mod 10) + 5 down to 6 (n mod 10). Bits 63:60 are
+written as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents
+     - Words
+   * - MSC slot j (j = 0 to 5), multiplex frame m in slot m mod 6
+     - 296 j to 296 j + 295
+   * - SDC buffer b (b = 0, 1)
+     - 1776 + 48 b to 1823 + 48 b
+   * - FAC buffer b (b = 0, 1)
+     - 1872 + 8 b to 1879 + 8 b
+   * - unused
+     - 1888 to 2047
+
+Writes and reads never address the same word, because a slot or buffer is
+written only while the assembler reads others. When both want the macro in
+one cycle the write goes first and the read follows in the next cycle.
+
+Symbol assembly
+---------------
+
+The assembler builds one symbol at a time into a free slot of the symbol
+store, carrier by carrier from k = -256 to 255. It writes the value S of every
+carrier (0 for unused carriers, the tone marker for reserved tones) and sets
+the accumulated correction A to 0. It needs the cells of the symbol: when an
+interleaved frame that it needs is not yet complete it waits. Symbols are
+assembled in order, frame after frame and super frame after super frame, so
+an input that runs late delays the symbols and never reorders or drops them.
+
+The symbol store (1024x64) has two slots of 512 words. Carrier k of slot b is
+word 512 b + k + 256, with S in bits 63:32 (I in 63:48, Q in 47:32) and A in
+bits 31:0 (I in 31:16, Q in 15:0). A reserved tone is written with S = (-32768,
+-32768), the tone marker, which no cell or pilot can take, and counts as S = 0
+everywhere else.
+
+Each slot also carries the fields its symbol uses later: mode, threshold,
+step, iterations and floor_enable.
+
+Transforms
+----------
+
+The engine keeps 4096 complex samples in four 1024x32 banks (16-bit I in bits
+31:16, Q in 15:0). Word address a (0 to 4095) stands in one bank at one row,
+by a fixed mapping that the engine chooses so that the two reads of a
+butterfly and the two writes leaving the pipeline in the same cycle always fall
+in four different banks.
+
+Both transforms use the same radix-2 decimation-in-frequency butterfly on a
+pair (a, b) at addresses (i, i + h):
+
+    a' = a + b
+    b' = (a - b) W^e
+
+The inverse transform takes natural order and gives bit-reversed order: at
+stage t = 0 to 11, h = 2048 >> t, and for i = g 2h + j (0 <= j < h) the
+exponent is e = j 2^t. The forward transform takes bit-reversed order and gives
+natural order: h = 1 << t, and e = rev(g) 2^t, where rev reverses the 11 - t
+bits of the group number g.
+
+W = exp(-j 2 pi / 4096) in the forward transform and exp(+j 2 pi / 4096) in
+the inverse, from the twiddle table as (C, S) with C ~ cos and S ~ sin of
+2 pi e / 4096. With d = a - b:
+
+- forward: re = dI C + dQ S, im = dQ C - dI S
+- inverse: re = dI C - dQ S, im = dQ C + dI S
+
+Fixed point. The sums are exact. The product is rounded once after both terms
+are added: v = (re + 2^(n - 1)) >> n with n = TWIDDLE_WIDTH - 1, and likewise
+for im. At a scaled stage both outputs are halved the same way, (v + 1) >> 1,
+from the exact sum or the exact product (n + 1 bits of shift for the product).
+All shifts are arithmetic. Every output saturates to -32768 to 32767. The
+inverse transform scales at stages 3 to 6 and the forward transform at stages
+0 to 7, so a forward transform after an inverse one returns the input
+(4096 / 2^4 / 2^8 = 1).
+
+After the inverse transform, time sample n lies at address rev12(n). After the
+forward transform, bin k lies at address k. The forward transform writes 0 in
+its last stage to every bin k from 256 to 3839, the bins that no carrier uses.
+
+Twiddle table
+-------------
+
+The 512x64 macro holds (C, S) for r = 0 to 511 at word r (C in bits 63:32, S
+in bits 31:0, each TWIDDLE_WIDTH bits wide, sign-extended). It is filled after
+every core reset by a CORDIC in rotation mode, with G = 2^(TWIDDLE_WIDTH - 1) -
+1 and E = 6 extra bits:
+
+- angle z0 = r 2^12 in units of 2^-24 of a turn, x0 = round(K G 2^E) with
+  K = 0.6072529350088813 (20 stages), y0 = 0;
+- for i = 0 to 19: with dz = +1 if z >= 0 else -1, x' = x - dz (y >> i),
+  y' = y + dz (x >> i), z' = z - dz a_i, where a_i = round(atan(2^-i) 2^24 /
+  (2 pi)) and >> is an arithmetic shift;
+- C = (x20 + 2^(E-1)) >> E and S = (y20 + 2^(E-1)) >> E, each limited to 0
+  to G.
+
+round() rounds half away from zero. Exponent e (0 to 2047) is folded into the
+first octant on read, with r = e mod 512 and o = e / 512 (integer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - o
+     - C
+     - S
+   * - 0
+     - C(r)
+     - S(r)
+   * - 1
+     - S(512 - r)
+     - C(512 - r)
+   * - 2
+     - -S(r)
+     - C(r)
+   * - 3
+     - -C(512 - r)
+     - S(512 - r)
+
+Index 512 (45 degrees) is not in the macro. It is the constant C = S =
+round(G cos(pi/4)), 23170 for TWIDDLE_WIDTH = 16.
+
+Peak reduction
+--------------
+
+Clip unit
+~~~~~~~~~
+
+For a sample x = (I, Q), P = I^2 + Q^2 is a 32-bit unsigned value. The unit
+phasor u = x P^(-1/2) is formed as follows (all integers, >> arithmetic):
+
+1. If P = 0, u = 0.
+2. Normalise: e is the largest value (0 to 15) with m = P 4^e < 2^32, so m is
+   at least 2^30.
+3. r0 = R[m >> 26], a 17-bit table over indexes 16 to 63 with
+   R[j] = round(2^15 / sqrt((j + 0.5) / 64)).
+4. One Newton step: q = (r0 r0) >> 15, h = ((m >> 14) q) >> 18,
+   r1 = (r0 (3 2^15 - h)) >> 16.
+5. uI = (I r1 + 2^(15 - e)) >> (16 - e), and likewise uQ, each limited to
+   -32768 to 32767.
+
+The clipped sample is y = (T uI + 2^14) >> 15, (T uQ + 2^14) >> 15. The
+region decision is P > T^2: there the noise is c = y - x (each component
+limited to -32768 to 32767), elsewhere c = 0. The decision is registered one
+pipeline stage ahead of the selection.
+
+In the ECO revision, with floor_enable set, samples with P != 0 and 64 P <
+T^2 are raised to magnitude T/8 with the same phase: y = (T uI + 2^17) >> 18,
+likewise for Q, and c = y - x. A zero sample has no phase and stays zero.
+
+Tone mask
+~~~~~~~~~
+
+For each carrier k from -256 to 255, with S and A from the store and the
+clipping noise N = (NI, NQ) from bin k of the forward transform:
+
+- reserved tone (marker): M = N;
+- data cell: MI = NI if abs(SI) is an outer level (4424, 3886 or 2896) and NI
+  has the sign of SI, else 0; likewise MQ from SQ and NQ;
+- pilot, unused carrier (S = 0): M = 0.
+
+Then A' = A + ((step M + 2^15) >> 16) per component, limited to -32768 to
+32767, is written back, and X = S + A' (S = 0 for the marker), limited the
+same way, is written to bin k for the next inverse transform. The class
+comes from S alone: the assembler wrote the carrier map into it.
+
+Symbol schedule
+~~~~~~~~~~~~~~~
+
+The sequencer processes symbol n from its own strobe. With N iterations:
+
+1. zero pass: every bank word is written 0;
+2. load: bin k takes S (0 for the marker) for k = -256 to 255;
+3. inverse transform;
+4. N times: clip pass (see below), forward transform, mask sweep, inverse
+   transform;
+5. copy pass.
+
+The clip pass reads the time samples in pairs (n, n + 1), which stand at
+addresses rev12(n) and rev12(n) + 2048, copies them to the output buffer of
+symbol n and writes their clipping noise back to the same addresses. The copy
+pass copies only. The output buffer therefore holds the time signal of the
+last inverse transform whose copy has finished.
+
+Before each iteration the sequencer checks that the iteration and the final
+copy pass fit before the mode's nominal symbol period, counted from the
+strobe, using the budgets below. If not, it goes straight to the copy pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (cycles)
+   * - zero pass and load
+     - 3,000
+   * - transform, 12 stages of 2048 butterflies with stalls and fill
+     - 25,000
+   * - clip pass or copy pass
+     - 2,200
+   * - mask sweep
+     - 800
+   * - iteration (clip, forward, mask, inverse)
+     - 54,000
+   * - symbol with N iterations
+     - 32,200 + 54,000 N
+
+The shortest strobe spacing is the symbol budget, 32,200 + 54,000 N cycles
+(896,200 for N = 16). Mode D at 16 iterations uses at most 63% of its nominal
+period.
+
+Output
+------
+
+The output stage sends symbol n from the strobe after its own, as Ng samples
+of cyclic prefix (samples 4096 - Ng to 4095) followed by samples 0 to 4095,
+one sample per transfer on ``iq_data`` (I in bits 31:16, Q in 15:0). A
+transfer happens in a cycle in which ``iq_valid`` and ``iq_ready`` are both
+high. Once raised, ``iq_valid`` and ``iq_data`` hold until the transfer.
+
+Each of the two 2048x64 output buffers holds one symbol, samples 2w and 2w + 1
+in word w (sample 2w in bits 31:0, 2w + 1 in bits 63:32), and carries the
+mode of its symbol for the guard length. Symbol n is written to buffer n mod 2
+while buffer (n - 1) mod 2 is sent.
+
+At each strobe:
+
+- Normal: the symbol processed since the previous strobe has a finished copy,
+  and no copy is running. Its processing stops and it starts leaving. The next
+  assembled symbol starts processing.
+- Strobe during a copy: the start waits until the copy ends, with ``iq_valid``
+  low meanwhile (at most 2,200 cycles). Counted as a late start.
+- Strobe before the first result: no copy of that symbol has finished. A
+  symbol of Ng + 4096 zero samples is sent in its place, with the guard
+  length of its mode. Counted as a zero symbol.
+- Strobe while the previous symbol is still leaving (a slow converter or a late
+  start): a transfer already offered completes, the rest of that symbol is
+  discarded, and the new one starts. Counted as a cut symbol.
+- Strobe with no symbol assembled: nothing is sent for that period
+  (``iq_valid`` low) and processing starts as soon as the next symbol is
+  assembled, its deadline still counted from that strobe. Counted as an
+  underrun.
+
+Before the first symbol and between symbols ``iq_valid`` is low.
+
+Status
+------
+
+The core counts the abnormal cases in saturating counters, cleared by a core
+reset, and returns them through the ring (see the interface description).
+
+Floorplan and clocking
+----------------------
+
+The block is a strip of about 3.5:1 between the coder block (north) and the
+converter block (south). The macros (2.45 mm2) stand in a row along each long
+edge with their pins facing the centre channel: R0 in the north row, MX in the
+south row. Data flows west to east and the columns follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Length
+     - North row
+     - South row
+     - Logic in the channel
+   * - pins
+     - 130 um
+     -
+     -
+     - ring, reset synchronizers, cell_input
+   * - 1
+     - 784 um
+     - interleaver 2048x64
+     -
+     - cell_interleaver, symbol_assembler
+   * - 2
+     - 833 um
+     - symbol store 1024x64
+     - FFT banks 0, 1
+     - tone_mask, FFT address generators
+   * - 3
+     - 417 um
+     - FFT bank 2
+     - FFT bank 3
+     - butterfly, read-after-write check
+   * - 4
+     - 784 um
+     - twiddle 512x64
+     - output buffer A
+     - twiddle generator
+   * - 5
+     - 784 um
+     - output buffer B
+     -
+     - clip_unit, output_stage
+
+Utilization is the standard-cell area at global placement (scan flops and
+clock gates included, taps, fill, repair and clock-tree cells excluded) over
+the core area that cells can use, which leaves out the macros and their 20 um
+halos. It is 52%. The outline is derived from the synthesized area at RTL
+freeze. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+straps that also cross the SRAM supply pins, and TopMetal1 straps, which are
+the block's supply pins. TopMetal2 belongs to the chip.
+
+``clk`` enters on the west edge and runs on Metal5 to column 3, from where a
+balanced spine feeds a tree in each column, so registers at both ends of the
+strip see about the same insertion delay (2.5 ns budgeted at the slow
+corner). Leaves carry at most eight sinks, and those near ``ring_config``,
+``config_sync`` and ``clip_unit`` at most seven. ``ring_clk`` has its own
+small tree in the pin column.
+
+Each unit group has its own clock gate: interleaver and assembler, FFT engine
+with clip unit and mask, output stage, twiddle generator. A macro used by two
+groups (symbol store, output buffers, twiddle table) is clocked through a gate
+enabled by the OR of both groups' enables. Every gate passes the clock while
+``test_mode`` or ``scan_en`` is high.
+
+Departures from DRM30
+---------------------
+
+The pilot phases, the time reference positions and the FAC positions above are
+rules of this specification. ETSI ES 201 980 gives them as tables, which were
+not available when this specification was written, so those tables have not
+been checked against it. The carrier ranges, the gain reference pattern, the
+frequency reference carriers, the symbol counts and the long interleaving
+follow the standard as recalled. The rules stand in one unit (the carrier map
+in ``symbol_assembler`` and ``model/tables.py``), so the standard's tables can
+replace them without touching the rest of the design.
