@@ -1,0 +1,312 @@
+import argparse
+import os
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .assembler import assemble
+from .clip import clip_noise
+from .config import Config
+from .output import stream_lines, symbol_line, symbol_stream
+from .ring import chain_line
+from .symbol import process_symbol
+from .tables import (GUARD_LENGTH, MSC, SYMBOL_PERIOD, SYMBOLS_PER_FRAME, TRANSFORM_SIZE,
+                     carrier_map)
+from .twiddle import TWIDDLE_WIDTH, table_word, twiddle
+
+ITERATION_BUDGET = 54000
+SYMBOL_BUDGET = 32200
+FIRST_STROBE_DELAY = 20000
+SEGMENT_OVERHEAD = 2000
+
+
+def shortest_spacing(iterations):
+    return SYMBOL_BUDGET + ITERATION_BUDGET * iterations
+
+
+@dataclass
+class Update:
+    config: Config
+    super_frame: int
+    frame: int
+
+
+@dataclass
+class Segment:
+    super_frames: list
+    symbols: int
+    updates: list = field(default_factory=list)
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    seed: int
+    segments: list
+    spacing: int = None
+    partial_results: bool = False
+
+
+def tones(*carriers, count=None):
+    carriers = list(carriers)
+    padded = tuple(carriers + [0] * (16 - len(carriers)))
+    return dict(tone_count=len(carriers) if count is None else count, tones=padded)
+
+
+def frame_cells(config, frame, rng):
+    layout = carrier_map(config.mode, config.occupancy)
+    kinds = []
+    if frame == 0:
+        kinds += [1] * layout.sdc_cells
+    kinds += [2] * layout.fac_cells + [0] * layout.mux_cells
+    indexes = rng.integers(0, 64, size=len(kinds))
+    cells = [((kind << 6) | int(index), position == 0)
+             for position, (kind, index) in enumerate(zip(kinds, indexes))]
+    return cells
+
+
+def segment_cells(segment, rng):
+    """port cells of a segment, with the cell number at which each update is loaded"""
+    cells = []
+    loads = []
+    frame_ends = []
+    for number, (config, frames) in enumerate(segment.super_frames):
+        for frame in range(frames):
+            for update in segment.updates:
+                if (update.super_frame, update.frame) == (number, frame):
+                    loads.append((len(cells), update))
+            cells += frame_cells(config, frame, rng)
+            frame_ends.append(len(cells) - 1)
+    return cells, loads, frame_ends
+
+
+def assembler_symbol(segment, super_frame):
+    return sum(SYMBOLS_PER_FRAME[config.mode] * frames
+               for config, frames in segment.super_frames[:super_frame])
+
+
+def run_segment(segment, rng, revision, width):
+    start = segment.super_frames[0][0]
+    cells, loads, frame_ends = segment_cells(segment, rng)
+    updates = [(0, 0, start)]
+    active = start
+    for cell, update in loads:
+        assert update.config.frame_format() != active.frame_format(), \
+            "a set that keeps the frame format takes effect at a symbol that depends on timing"
+        updates.append((cell, assembler_symbol(segment, update.super_frame + 1), update.config))
+        active = update.config
+    symbols, port = assemble(cells, updates)
+    assert port.framing_errors == 0
+    assert len(symbols) > segment.symbols, "the symbol processed at the last strobe is not assembled"
+    results = [process_symbol(s.values, s.config, revision, width)[0]
+               for s in symbols[:segment.symbols]]
+    return cells, loads, frame_ends, symbols[:segment.symbols], results
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def build_case(spec, root, revision="base", width=TWIDDLE_WIDTH):
+    rng = np.random.default_rng(spec.seed)
+    directory = os.path.join(root, spec.name)
+    os.makedirs(directory, exist_ok=True)
+
+    ring_lines, cell_lines, symbol_lines, expected = [], [], [], []
+    partial = {}
+    keys = []
+    update_keys = []
+    cycles = 0
+    spacing = spec.spacing
+    if spacing is None:
+        spacing = max(shortest_spacing(min(config.iterations, 16))
+                      for segment in spec.segments for config, _ in segment.super_frames)
+
+    for number, segment in enumerate(spec.segments):
+        cells, loads, frame_ends, symbols, results = run_segment(segment, rng, revision, width)
+        first_cell = len(cell_lines)
+        first_symbol = len(symbol_lines)
+        keys.append("segment.%d.ring = %d" % (number, len(ring_lines)))
+        ring_lines.append(chain_line(segment.super_frames[0][0]))
+        for cell, update in loads:
+            update_keys.append("update.%d = %d %d" % (len(update_keys), len(ring_lines), first_cell + cell))
+            ring_lines.append(chain_line(update.config))
+
+        cell_lines += ["%03x" % ((first << 8) | data) for data, first in cells]
+        for symbol, result in zip(symbols, results):
+            mode = symbol.config.mode
+            symbol_lines.append(symbol_line(len(symbol_lines), mode))
+            expected += stream_lines(symbol_stream(result[-1], mode))
+            if spec.partial_results:
+                for count, samples in enumerate(result[:-1]):
+                    partial.setdefault(count, []).extend(stream_lines(symbol_stream(samples, mode)))
+
+        strobes = segment.symbols + 1
+        keys.append("segment.%d.cells = %d %d" % (number, first_cell, len(cells)))
+        keys.append("segment.%d.first_strobe = %d %d" % (number, first_cell + frame_ends[0], FIRST_STROBE_DELAY))
+        keys.append("segment.%d.strobes = %d" % (number, strobes))
+        keys.append("segment.%d.symbols = %d %d" % (number, first_symbol, len(symbols)))
+        last_guard = GUARD_LENGTH[symbols[-1].config.mode]
+        cycles += (SEGMENT_OVERHEAD + frame_ends[0] + FIRST_STROBE_DELAY
+                   + (strobes - 1) * spacing + last_guard + TRANSFORM_SIZE)
+
+    header = ["segments = %d" % len(spec.segments),
+              "strobe_spacing = %d" % spacing,
+              "updates = %d" % len(update_keys)]
+    if spec.partial_results:
+        header.append("partial_results = %d" % len(partial))
+    header.append("cycles = %d" % cycles)
+    write_lines(os.path.join(directory, "case.txt"), header + keys + update_keys)
+    write_lines(os.path.join(directory, "ring.txt"), ring_lines)
+    write_lines(os.path.join(directory, "cells.txt"), cell_lines)
+    write_lines(os.path.join(directory, "symbols.txt"), symbol_lines)
+    write_lines(os.path.join(directory, "expected.txt"), expected)
+    for count, lines in partial.items():
+        write_lines(os.path.join(directory, "iteration_%d.txt" % count), lines)
+    return dict(name=spec.name, segments=len(spec.segments), cells=len(cell_lines),
+                symbols=len(symbol_lines), samples=len(expected), spacing=spacing, cycles=cycles)
+
+
+def workload():
+    config = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=16,
+                    threshold=4000, step=0x8000,
+                    **tones(*range(45, 53), *range(-52, -44)))
+    return CaseSpec("workload", 1, [Segment([(config, 1)], 2)], spacing=SYMBOL_PERIOD[3])
+
+
+def modes():
+    settings = [
+        # mode, occupancy, msc_qam, sdc_qam, threshold, step, tones, symbols
+        (0, 0, 1, 0, 3900, 0x8000, tones(-3, 1, 103, 110, 18, 40, 0, count=5), 3),
+        (0, 1, 0, 1, 4100, 0x4000, tones(-1, 0, 115, 120, -2), 3),
+        (0, 2, 1, 1, 5500, 0xFFFF, tones(*range(103, 111), *range(-110, -102)), 3),
+        (0, 3, 0, 0, 5800, 0x2000, tones(115, -115, 1, 54), 3),
+        (1, 0, 0, 0, 3700, 0x8000, tones(-1, -5, 0, 92, 95), 3),
+        (1, 1, 1, 1, 3900, 0xC000, tones(0, 104, 110, -20, 16, count=3), 3),
+        (1, 2, 0, 1, 5200, 0x6000, tones(92, 93, 94, -92, -93, -94), 3),
+        (1, 3, 1, 0, 5500, 0x8000, tones(0, 104, -104, 255, -256), 3),
+        (2, 0, 1, 1, 4500, 0x8000, tones(0, 70, -70, 71, -71, 33), 4),
+        (3, 1, 0, 0, 3600, 0x8000, tones(0, 45, -45, 46, -46, 7, 8), 4),
+    ]
+    segments = []
+    for mode, occupancy, msc_qam, sdc_qam, threshold, step, tone_fields, count in settings:
+        config = Config(mode=mode, occupancy=occupancy, msc_qam=msc_qam, sdc_qam=sdc_qam,
+                        iterations=1, threshold=threshold, step=step, **tone_fields)
+        segments.append(Segment([(config, 1)], count))
+    return CaseSpec("modes", 2, segments)
+
+
+def interleave():
+    config = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=0,
+                    **tones(45, -45, 50, -50))
+    layout = carrier_map(3, 3)
+    per_frame = SYMBOLS_PER_FRAME[3]
+
+    # run on to the first symbol of the second super frame with cells of multiplex frame 4
+    for index in range(3 * per_frame):
+        frame, symbol = divmod(index, per_frame)
+        positions = layout.cell[frame, symbol][layout.classes[frame, symbol] == MSC]
+        if positions.size and positions.max() >= layout.mux_cells:
+            break
+    symbols = 3 * per_frame + index + 1
+    return CaseSpec("interleave", 3, [Segment([(config, 3), (config, 2)], symbols)])
+
+
+def superframe():
+    config = Config(mode=0, occupancy=3, msc_qam=1, sdc_qam=0, iterations=0,
+                    **tones(-115, 115, -116, 116))
+    symbols = 2 * 3 * SYMBOLS_PER_FRAME[0]
+    return CaseSpec("superframe", 4, [Segment([(config, 3), (config, 3), (config, 1)], symbols)])
+
+
+def mode_change():
+    mode_d = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=0,
+                    **tones(-48, -47, 47, 48))
+    mode_a = Config(mode=0, occupancy=3, msc_qam=0, sdc_qam=1, iterations=0,
+                    **tones(-116, -115, 115, 116))
+    symbols = 3 * SYMBOLS_PER_FRAME[3] + 3 * SYMBOLS_PER_FRAME[0] + 2
+    segment = Segment([(mode_d, 3), (mode_a, 3), (mode_d, 1)], symbols,
+                      [Update(mode_a, 0, 2), Update(mode_d, 1, 2)])
+    return CaseSpec("mode_change", 5, [segment])
+
+
+def abnormal():
+    config = Config(mode=1, occupancy=1, msc_qam=1, sdc_qam=1, iterations=2,
+                    threshold=3800, step=0x8000, **tones(-10, -5, 0, 104, 105, 110))
+    return CaseSpec("abnormal", 6, [Segment([(config, 1)], 4)], partial_results=True)
+
+
+def reset():
+    return CaseSpec("reset", 7, [Segment([(Config(), 1)], 4)])
+
+
+CASES = (workload, modes, interleave, superframe, mode_change, abnormal, reset)
+
+
+def clip_sweep(root):
+    directory = os.path.join(root, "clip_sweep")
+    os.makedirs(directory, exist_ok=True)
+    thresholds = (0x0001, 0x0800, 0x2000, 0x5A82, 0x7FFF)
+    phases = np.arange(8) * (2 * np.pi / 8) + np.pi / 13
+    inputs, base, eco = [], [], []
+    for threshold in thresholds:
+        magnitudes = set(range(0, 46342, 160)) | set(range(0, 9)) | {46341}
+        for centre in (threshold, threshold // 8):
+            magnitudes |= set(range(max(centre - 3, 0), centre + 4))
+        magnitudes = np.array(sorted(magnitudes), dtype=np.float64)
+        re = np.rint(np.outer(np.cos(phases), magnitudes)).astype(np.int64).ravel()
+        im = np.rint(np.outer(np.sin(phases), magnitudes)).astype(np.int64).ravel()
+        corners = np.array([[-32768, -32768], [-32768, 32767], [32767, -32768], [32767, 32767],
+                            [-32768, 0], [0, -32768], [1, 0], [0, -1], [0, 0]])
+        re = np.clip(np.concatenate([re, corners[:, 0]]), -32768, 32767)
+        im = np.clip(np.concatenate([im, corners[:, 1]]), -32768, 32767)
+        for floor_enable, lines in ((False, base), (True, eco)):
+            noise = clip_noise(re, im, threshold, floor_enable)
+            lines += ["%04x%04x" % (a & 0xFFFF, b & 0xFFFF) for a, b in zip(*noise)]
+        inputs += ["%04x %04x%04x" % (threshold, a & 0xFFFF, b & 0xFFFF) for a, b in zip(re, im)]
+    write_lines(os.path.join(directory, "inputs.txt"), inputs)
+    write_lines(os.path.join(directory, "noise_base.txt"), base)
+    write_lines(os.path.join(directory, "noise_eco.txt"), eco)
+    return dict(name="clip_sweep", samples=len(inputs))
+
+
+def twiddle_files(root, width=TWIDDLE_WIDTH):
+    directory = os.path.join(root, "twiddle")
+    os.makedirs(directory, exist_ok=True)
+    digits = (width + 3) // 4
+    mask = (1 << width) - 1
+    table = ["%016x" % table_word(word, width) for word in range(512)]
+    folded = []
+    for exponent in range(2048):
+        cos_value, sin_value = twiddle(exponent, width)
+        folded.append("%0*x %0*x" % (digits, cos_value & mask, digits, sin_value & mask))
+    write_lines(os.path.join(directory, "table.txt"), table)
+    write_lines(os.path.join(directory, "fold.txt"), folded)
+    return dict(name="twiddle", samples=len(folded))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--output", default=os.path.join("tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base")
+    parser.add_argument("--twiddle-width", type=int, default=TWIDDLE_WIDTH)
+    arguments = parser.parse_args()
+    width = arguments.twiddle_width
+    summaries = []
+    for factory in CASES:
+        spec = factory()
+        if arguments.only and spec.name not in arguments.only:
+            continue
+        summaries.append(build_case(spec, arguments.output, arguments.revision, width))
+        print("%(name)-12s segments %(segments)2d  cells %(cells)6d  symbols %(symbols)3d  "
+              "samples %(samples)7d  spacing %(spacing)7d  cycles %(cycles)9d" % summaries[-1])
+    if not arguments.only or "clip_sweep" in arguments.only:
+        print("clip_sweep   samples %(samples)d" % clip_sweep(arguments.output))
+    if not arguments.only or "twiddle" in arguments.only:
+        print("twiddle      exponents %(samples)d" % twiddle_files(arguments.output, width))
+
+
+if __name__ == "__main__":
+    main()
