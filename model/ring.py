@@ -1,6 +1,6 @@
 from .config import Config, MAX_TONES
 
-RING_BITS = 232
+RING_BITS = 296
 HEX_DIGITS = RING_BITS // 4
 
 # field name, lsb, width

@@ -6,13 +6,13 @@ module config_sync
   input  config_t     ring_registers,
   input  logic        ring_loaded,
   output logic        ring_accept,
-  output logic [31:0] ring_status,
+  output logic [95:0] ring_status,
   input  logic        clk,
   input  logic        rst_n,
   output config_t     active_config,
   output logic        config_valid,
   output logic        config_update,
-  input  logic [31:0] core_status
+  input  logic [95:0] core_status
 );
 
   localparam logic [1:0] LAST_CHECK = 2'd3;
@@ -28,7 +28,7 @@ module config_sync
   logic        raise_request;
   logic        request_seen;
   config_t     staging;
-  logic [31:0] status_hold;
+  logic [95:0] status_hold;
 
   // core state seen from the ring
   sync_2ff u_acknowledge_sync (

@@ -22,7 +22,7 @@ package lagan_pkg;
   } symbol_config_t;
 
   localparam int CONFIG_BITS = $bits(config_t);
-  localparam int RING_BITS = 232;
+  localparam int RING_BITS = 296;
 
   // ring reset values
   localparam logic [15:0] CONTROL_RESET = 16'h003c;

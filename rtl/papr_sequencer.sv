@@ -23,7 +23,7 @@ module papr_sequencer
   output logic [11:0]    send_guard,
   input  logic           send_cut,
   input  logic           framing_error,
-  output logic [31:0]    status
+  output logic [95:0]    status
 );
 
   // an iteration and the final copy pass must both end before the symbol period
@@ -255,6 +255,51 @@ module papr_sequencer
     end
   end
 
-  assign status = {config_valid, twiddle_ready, 2'b00, framing_count, underrun_count, cut_count, zero_count, late_count};
+  // performance figures
+  logic        timing_iteration;
+  logic [16:0] iteration_cycles;
+  logic [16:0] longest_iteration;
+  logic [14:0] transform_cycles;
+  logic [14:0] last_transform;
+  logic [20:0] last_symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_iteration <= 1'b0;
+      iteration_cycles <= '0;
+      longest_iteration <= '0;
+      transform_cycles <= '0;
+      last_transform <= '0;
+      last_symbol <= '0;
+    end else begin
+      if (issue && stage == OP_CLIP) begin
+        timing_iteration <= 1'b1;
+        iteration_cycles <= 17'd1;
+      end else if (timing_iteration && ~&iteration_cycles) begin
+        iteration_cycles <= iteration_cycles + 17'd1;
+      end
+
+      if (issue) begin
+        transform_cycles <= 15'd1;
+      end else if (busy && ~&transform_cycles) begin
+        transform_cycles <= transform_cycles + 15'd1;
+      end
+
+      if (op_done && stage == OP_INVERSE) begin
+        last_transform <= transform_cycles;
+        timing_iteration <= 1'b0;
+        if (timing_iteration && iteration_cycles > longest_iteration) begin
+          longest_iteration <= iteration_cycles;
+        end
+      end
+
+      if (op_done && stage == OP_COPY) begin
+        last_symbol <= (elapsed > 22'h1fffff) ? 21'h1fffff : elapsed[20:0];
+      end
+    end
+  end
+
+  assign status = {11'd0, last_symbol, last_transform, longest_iteration,
+                   config_valid, twiddle_ready, 2'b00, framing_count, underrun_count, cut_count, zero_count, late_count};
 
 endmodule

@@ -9,13 +9,13 @@ module ring_config
   input  logic        ring_update,
   input  logic        accept,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] status,
+  input  logic [95:0] status,
   /* verilator lint_on UNUSEDSIGNAL */
   output config_t     registers,
   output logic        loaded
 );
 
-  localparam logic [RING_BITS-1:0] CHAIN_RESET = {144'd0, 8'd0, STEP_RESET, THRESHOLD_RESET, CONTROL_RESET, 32'd0};
+  localparam logic [RING_BITS-1:0] CHAIN_RESET = {64'd0, 144'd0, 8'd0, STEP_RESET, THRESHOLD_RESET, CONTROL_RESET, 32'd0};
 
   // register fields in the chain
   function automatic config_t fields(input logic [RING_BITS-1:0] bits);
@@ -53,6 +53,7 @@ module ring_config
       chain <= {ring_in, chain[RING_BITS-1:1]};
     end else if (take) begin
       chain[31:0] <= {status[31:30], dropped, status[27:0]};
+      chain[RING_BITS-1:RING_BITS-64] <= status[95:32];
     end
   end
 

@@ -39,7 +39,7 @@ def test_case_structure():
         cells = (directory / "cells.txt").read_text().split()
         symbols = [line.split() for line in (directory / "symbols.txt").read_text().splitlines()]
         expected = (directory / "expected.txt").read_text().split()
-        assert all(len(line) == 58 for line in ring)
+        assert all(len(line) == 74 for line in ring)
         assert all(len(line) == 3 and int(line, 16) < 0x200 for line in cells)
         assert all(len(line) == 8 for line in expected)
         assert [int(s[0]) for s in symbols] == list(range(len(symbols)))

@@ -52,5 +52,5 @@ def test_status_is_ignored_and_line_format():
     config = Config(mode=3, iterations=16, tone_count=2, tones=(45, -45) + (0,) * 14)
     assert unpack(pack(config, status=0xFFFFFFFF)) == config
     line = chain_line(config)
-    assert len(line) == 58 and int(line, 16) == pack(config)
+    assert len(line) == 74 and int(line, 16) == pack(config)
     assert int(line, 16) & 0xFFFFFFFF == 0

@@ -33,11 +33,11 @@ module ring_tb;
   config_t     ring_registers_skewed;
   logic        ring_loaded;
   logic        ring_accept;
-  logic [31:0] ring_status;
+  logic [95:0] ring_status;
   config_t     active_config;
   logic        config_valid;
   logic        config_update;
-  logic [31:0] core_status;
+  logic [95:0] core_status;
 
   // the ring part of the top level
   reset_sync u_core_reset (
