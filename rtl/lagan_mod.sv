@@ -47,11 +47,11 @@ module lagan_mod
   config_t     ring_registers;
   logic        ring_loaded;
   logic        ring_accept;
-  logic [31:0] ring_status;
+  logic [95:0] ring_status;
   config_t     active_config;
   logic        config_valid;
   logic        config_update;
-  logic [31:0] core_status;
+  logic [95:0] core_status;
 
   ring_config u_ring_config (
     .ring_clk     (ring_clk),
@@ -166,14 +166,17 @@ module lagan_mod
   logic           assemble_ready;
   logic [1:0]     slot_full;
   symbol_config_t slot_config [2];
+  logic           input_valid;
+  logic           input_ready;
+  logic           input_abort;
   logic [1:0]     input_kind;
   logic [5:0]     input_cell;
-  logic           input_valid;
   logic           input_first;
-  logic           input_last;
   logic           input_superframe;
+  logic           input_last;
   config_t        input_config;
-  logic           input_ready;
+  logic           frame_free;
+  logic           input_busy;
 
   cell_input u_cell_input (
     .clk            (front_clk),
@@ -184,79 +187,84 @@ module lagan_mod
     .cell_frame     (cell_frame),
     .active_config  (active_config),
     .config_valid   (config_valid),
+    .frame_free     (frame_free),
     .out_valid      (input_valid),
     .out_ready      (input_ready),
+    .out_abort      (input_abort),
     .out_kind       (input_kind),
     .out_cell       (input_cell),
     .out_first      (input_first),
-    .out_last       (input_last),
     .out_superframe (input_superframe),
+    .out_last       (input_last),
     .out_config     (input_config),
-    .framing_error  (framing_error)
+    .framing_error  (framing_error),
+    .busy           (input_busy)
   );
 
-  logic        msc_request;
-  logic        msc_grant;
-  logic [5:0]  msc_index;
-  logic        msc_valid;
-  logic [1:0]  side_request;
-  logic [8:0]  side_position;
-  logic        side_valid;
-  logic [5:0]  side_index;
-  config_t     frame_config;
-  logic        frame_config_valid;
-  logic        interleaver_busy;
-  logic        assembler_busy;
+  config_t    frame_config;
+  logic       queue_valid;
+  logic       queue_abort;
+  logic       queue_superframe;
+  logic       queue_take;
+  logic [5:0] reader_format;
+  logic       read_request;
+  logic [1:0] read_kind;
+  logic       read_valid;
+  logic [5:0] read_index;
+  logic       interleaver_busy;
+  logic       assembler_busy;
 
   cell_interleaver u_cell_interleaver (
-    .clk                (front_clk),
-    .rst_n              (core_rst_n),
-    .in_valid           (input_valid),
-    .in_ready           (input_ready),
-    .in_kind            (input_kind),
-    .in_cell            (input_cell),
-    .in_first           (input_first),
-    .in_last            (input_last),
-    .in_superframe      (input_superframe),
-    .in_config          (input_config),
-    .frame_config       (frame_config),
-    .frame_config_valid (frame_config_valid),
-    .msc_request        (msc_request),
-    .msc_grant          (msc_grant),
-    .msc_valid          (msc_valid),
-    .msc_index          (msc_index),
-    .side_request       (side_request),
-    .side_position      (side_position),
-    .side_valid         (side_valid),
-    .side_index         (side_index),
-    .busy               (interleaver_busy)
+    .clk              (front_clk),
+    .rst_n            (core_rst_n),
+    .in_valid         (input_valid),
+    .in_ready         (input_ready),
+    .in_abort         (input_abort),
+    .in_kind          (input_kind),
+    .in_cell          (input_cell),
+    .in_first         (input_first),
+    .in_superframe    (input_superframe),
+    .in_last          (input_last),
+    .in_config        (input_config),
+    .frame_free       (frame_free),
+    .frame_config     (frame_config),
+    .queue_valid      (queue_valid),
+    .queue_abort      (queue_abort),
+    .queue_superframe (queue_superframe),
+    .queue_take       (queue_take),
+    .reader_format    (reader_format),
+    .read_request     (read_request),
+    .read_kind        (read_kind),
+    .read_valid       (read_valid),
+    .read_index       (read_index),
+    .busy             (interleaver_busy)
   );
 
   symbol_assembler u_symbol_assembler (
-    .clk                (front_clk),
-    .rst_n              (core_rst_n),
-    .active_config      (active_config),
-    .frame_config       (frame_config),
-    .frame_config_valid (frame_config_valid),
-    .msc_request        (msc_request),
-    .msc_grant          (msc_grant),
-    .msc_valid          (msc_valid),
-    .msc_index          (msc_index),
-    .side_request       (side_request),
-    .side_position      (side_position),
-    .side_valid         (side_valid),
-    .side_index         (side_index),
-    .store_write        (assemble_write),
-    .store_address      (assemble_address),
-    .store_data         (assemble_data),
-    .store_ready        (assemble_ready),
-    .slot_full          (slot_full),
-    .slot_config        (slot_config),
-    .slot_release       (slot_release),
-    .busy               (assembler_busy)
+    .clk              (front_clk),
+    .rst_n            (core_rst_n),
+    .active_config    (active_config),
+    .frame_config     (frame_config),
+    .queue_valid      (queue_valid),
+    .queue_abort      (queue_abort),
+    .queue_superframe (queue_superframe),
+    .queue_take       (queue_take),
+    .reader_format    (reader_format),
+    .read_request     (read_request),
+    .read_kind        (read_kind),
+    .read_valid       (read_valid),
+    .read_index       (read_index),
+    .store_write      (assemble_write),
+    .store_address    (assemble_address),
+    .store_data       (assemble_data),
+    .store_ready      (assemble_ready),
+    .slot_full        (slot_full),
+    .slot_config      (slot_config),
+    .slot_release     (slot_release),
+    .busy             (assembler_busy)
   );
 
-  assign front_busy = interleaver_busy | assembler_busy;
+  assign front_busy = input_busy | interleaver_busy | assembler_busy;
 
   // symbol store
   logic        mask_store_enable;
