@@ -1,0 +1,120 @@
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+TWIDDLE_WIDTH ?= 16
+
+include flow/config.mk
+include tools/tools.mk
+
+design = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
+export DESIGN_NAME := $(call design,top)
+export RTL_FILES := $(call design,files)
+export RTL_INCLUDES := $(call design,inc)
+export RESET_PORTS := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
+export THREADS TWIDDLE_WIDTH
+
+BUILD = build/$(DESIGN_NAME)
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+STAMPS = $(BUILD)/stamps
+export SDC_FILE = flow/$(DESIGN_NAME).sdc
+SDC_FILES = $(SDC_FILE) /opt/signoff/sdc.tcl
+LAYOUT_SCRIPTS = flow/setup.tcl flow/columns.tcl
+
+# the outline is derived from the synthesized area until it is frozen in flow/$(DESIGN_NAME).outline.tcl
+OUTLINE_CELL_AREA ?=
+export OUTLINE_CELL_AREA
+export OUTLINE_FILE ?= $(or $(wildcard flow/$(DESIGN_NAME).outline.tcl),$(BUILD)/outline.tcl)
+
+OPENROAD = openroad -no_init -no_splash -exit
+
+.PHONY: all synth synth-counts outline floorplan pdn place picture early eqcheck floorplan-check clean FORCE
+all: place
+
+synth: $(SYNTH_NETLIST)
+outline: $(OUTLINE_FILE)
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb $(BUILD)/place.png
+picture: $(BUILD)/place.png
+
+# a stage's stamp changes only when the content of its inputs or the values of its settings change,
+# and it is made after the stages that it reads
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@{ sha256sum $(1) | cut -c1-64; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# run a layout step, with the tail of its log on failure
+define layout_step
+	$(PNR) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(DESIGN_JSON),DESIGN_NAME RTL_FILES RTL_INCLUDES RESET_PORTS TWIDDLE_WIDTH LIB_FILES LEF_FILES DONT_USE_CELLS CLOCK_GATE_CELL)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	SYNTH_DIR=$(BUILD)/synth $(SYNTHESIZE) > $(LOGS)/1_synth.log 2>&1 || { tail -40 $(LOGS)/1_synth.log; exit 1; }
+
+# cells by unit, from a synthesis that keeps the units apart
+UNIT_MODULES = reset_sync ring_config config_sync cell_input cell_interleaver symbol_assembler symbol_store \
+               papr_sequencer twiddle_rom fft_engine clip_unit tone_mask output_stage clock_gate
+synth-counts: $(STAMPS)/synth
+	rm -rf $(BUILD)/synth_counts && mkdir -p $(BUILD)/synth_counts
+	SYNTH_DIR=$(BUILD)/synth_counts SYNTH_KEEP_MODULES="$(UNIT_MODULES)" $(SYNTHESIZE) > $(LOGS)/synth_counts.log 2>&1 || { tail -40 $(LOGS)/synth_counts.log; exit 1; }
+	grep -E '^=== |cells$$' $(BUILD)/synth_counts/cell_usage.rpt
+
+# outline from the synthesized area
+$(STAMPS)/outline: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) flow/outline.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),CORE_UTILIZATION CORE_MARGIN PIN_COLUMN_WIDTH MACRO_PLACE_HALO MACRO_ROW_GAP SCAN_SWAP OUTLINE_CELL_AREA PLACE_SITE LEF_FILES)
+
+$(BUILD)/outline.tcl: $(STAMPS)/outline
+	NETLIST=$(SYNTH_NETLIST) $(call layout_step,flow/outline.tcl,outline)
+
+# floorplan: outline, macros, pins and the scan swap
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) $(OUTLINE_FILE) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(OUTLINE_FILE) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),MACRO_PLACE_HALO MACRO_ROW_GAP PIN_COLUMN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V SCAN_SWAP SCAN_ENABLE_PORT CLOCK_GATE_CELL TIELO_CELL_AND_PORT LEF_FILES LIB_FILES)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	NETLIST=$(SYNTH_NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) $(call layout_step,flow/floorplan.tcl,2_floorplan)
+
+# power grid
+$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl $(SDC_FILES),PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_MACRO_STRAP_WIDTH PDN_MACRO_STRAP_PITCH LIB_FILES)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	INPUT_DB=$(BUILD)/2_floorplan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) $(call layout_step,flow/pdn.tcl,3_pdn)
+
+# global placement
+$(STAMPS)/place: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD)/3_pdn.odb flow/place.tcl flow/setup.tcl $(SDC_FILES),PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS LIB_FILES)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	INPUT_DB=$(BUILD)/3_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) REPORT_DIR=$(REPORTS) \
+	    $(call layout_step,flow/place.tcl,4_place)
+
+# picture of the placed layout
+$(BUILD)/place.png: $(BUILD)/4_place.odb flow/picture.tcl
+	INPUT_DEF=$(BUILD)/4_place.def PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# floorplan and scan targets on the placed design
+CHECK_DEF ?= $(BUILD)/4_place.def
+floorplan-check: $(BUILD)/4_place.odb
+	PLACED_DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# constraints and taps before routing
+early: $(BUILD)/4_place.odb
+	test -f signoff/$(DESIGN_NAME).toml
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
+
+# the placed netlist against the RTL
+eqcheck: $(BUILD)/4_place.odb
+	$(call equivalence,$(BUILD)/eqcheck,$(BUILD)/4_place.v,$(BUILD)/synth/hints)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
