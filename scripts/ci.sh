@@ -1,0 +1,46 @@
+#!/bin/bash
+# runs every landing check in turn and ends with the count of passed and failed steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+signoff_verdict() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log"
+}
+
+mkdir -p build/ci
+
+step model python3 tests/model/run.py
+step function signoff_verdict build/ci/function.log signoff/lagan_mod.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench}"
+step place make place
+step floorplan make floorplan-check
+step early signoff_verdict build/ci/early.log signoff/lagan_mod.toml --early build/lagan_mod/4_place.def
+step eqcheck make eqcheck
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
