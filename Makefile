@@ -28,12 +28,12 @@ export OUTLINE_FILE ?= $(or $(wildcard flow/$(DESIGN_NAME).outline.tcl),$(BUILD)
 
 OPENROAD = openroad -no_init -no_splash -exit
 
+.PHONY: ci all synth synth-counts outline floorplan pdn place picture early eqcheck floorplan-check clean FORCE
+all: place
+
 # landing checks, as CI runs them
 ci:
 	scripts/ci.sh
-
-.PHONY: ci all synth synth-counts outline floorplan pdn place picture early eqcheck floorplan-check clean FORCE
-all: place
 
 synth: $(SYNTH_NETLIST)
 outline: $(OUTLINE_FILE)
