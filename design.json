@@ -68,7 +68,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=superframe",
+      "+test=mode_change",
+      "+test=modes",
+      "+test=abnormal",
+      "+test=reset",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -185,8 +185,11 @@ module cell_interleaver
 
   // cells pack ten to a word
   always_ff @(posedge clk) begin
-    if (accept & !in_abort) begin
-      pack[6 * cell_field +: 6] <= in_cell;
+    // a constant select per field, because a variable part-select here is read wrongly by some tools
+    for (int field = 0; field < 10; field++) begin
+      if (accept & !in_abort & (cell_field == 4'(field))) begin
+        pack[6 * field +: 6] <= in_cell;
+      end
     end
     if (accept & in_superframe & !in_abort) begin
       frame_config <= in_config;

@@ -21,7 +21,7 @@ SOURCES = [
     os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
     os.path.join(SRAM, "RM_IHPSG13_1P_1024x32_c2_bm_bist.v"),
     os.path.join(SRAM, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
-    os.path.join(HERE, "models/sg13g2_slgcp_1.v"),
+    os.path.join(HERE, "..", "..", "tb", "models", "sg13g2_slgcp_1.v"),
     os.path.join(ROOT, "rtl/lagan_pkg.sv"),
     os.path.join(ROOT, "rtl/clock_gate.sv"),
     os.path.join(ROOT, "rtl/sram_1024x32.sv"),

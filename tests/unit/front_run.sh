@@ -7,7 +7,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
 sources=(
-  rtl/lagan_pkg.sv rtl/clock_gate.sv tests/unit/models/sg13g2_slgcp_1.v
+  rtl/lagan_pkg.sv rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.v
   "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   rtl/sram_2048x64.sv rtl/sram_1024x64.sv rtl/symbol_store.sv
