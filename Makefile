@@ -1,6 +1,6 @@
 DESIGN_JSON ?= design.json
 THREADS ?= 8
-TWIDDLE_WIDTH ?= 16
+TWIDDLE_WIDTH ?= 14
 
 include flow/config.mk
 include tools/tools.mk
@@ -122,3 +122,12 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# verification scripts: port traces against the baseline, known outputs after reset, scan shift
+.PHONY: trace-compare reset-check scan-shift
+trace-compare:
+	scripts/trace_compare.py
+
+reset-check: $(SYNTH_NETLIST)
+	scripts/reset_check.sh rtl
+	scripts/reset_check.sh netlist $(SYNTH_NETLIST)

@@ -70,8 +70,8 @@
     "plusargs": [
       "+test=workload",
       "+test=superframe",
-      "+test=mode_change",
       "+test=modes",
+      "+test=framing",
       "+test=abnormal",
       "+test=reset",
       "+test=backpressure +seed=2"

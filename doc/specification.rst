@@ -11,7 +11,7 @@ as a 16-bit I/Q stream towards the converter, starting at the symbol strobe
 after its own.
 
 The block ``lagan_mod`` is one flat level in IHP SG13G2 with a core clock of
-85 MHz, about 31,000 standard cells and nine single-port SRAM macros. Ports
+85 MHz, about 49,000 standard cells and nine single-port SRAM macros. Ports
 and ring registers are listed in the interface description; this document
 gives the function, the number formats, the memory maps and the physical plan.
 The reference model in ``model/`` follows this document bit for bit.
@@ -384,6 +384,11 @@ received is dropped (its slot stays empty), and the block waits for the next
 super frame start, taking the offending cell as that start if it qualifies.
 Type 3 cells are framing errors too.
 
+Only transmission frames that arrived completely are assembled. A dropped
+frame keeps its multiplex frame number, so its slot stays empty, and the rest
+of the broken super frame produces no symbols. The assembler goes on with the
+next super frame.
+
 ``cell_ready`` is low during a core reset, until the first register set has
 arrived, and while the buffer that the next cell belongs to is still in use
 by the assembler. The coder may therefore send the next multiplex frame as
@@ -407,7 +412,8 @@ that is below NMUX.
 The interleaver keeps six slots, one for each multiplex frame being read (r - 4
 to r) and one being written (r + 1). Each slot has a valid bit and the frame
 format it was written under. A source frame is empty when its slot is not
-valid, when its format differs from that of frame r, or when it was never
+valid, when its format differs from that of frame r (occupancy compared as it
+acts, so always 3 in modes C and D), or when it was never
 received (after a reset, frames before the first one). A core reset clears
 every valid bit; a change of frame format clears none.
 
@@ -464,7 +470,7 @@ bits 31:0 (I in 31:16, Q in 15:0). A reserved tone is written with S = (-32768,
 everywhere else.
 
 Each slot also carries the fields its symbol uses later: mode, threshold,
-step, iterations and floor_enable.
+step and iterations.
 
 Transforms
 ----------
@@ -496,8 +502,8 @@ the inverse, from the twiddle table as (C, S) with C ~ cos and S ~ sin of
 
 Fixed point. The sums are exact. The product is rounded once after both terms
 are added: v = (re + 2^(n - 1)) >> n with n = TWIDDLE_WIDTH - 1, and likewise
-for im. At a scaled stage both outputs are halved the same way, (v + 1) >> 1,
-from the exact sum or the exact product (n + 1 bits of shift for the product).
+for im. At a scaled stage both outputs are halved with one rounding: (a + b + 1) >> 1
+for the sum, and (re + 2^n) >> (n + 1) for the product, likewise for im.
 All shifts are arithmetic. Every output saturates to -32768 to 32767. The
 inverse transform scales at stages 3 to 6 and the forward transform at stages
 0 to 7, so a forward transform after an inverse one returns the input
@@ -546,7 +552,13 @@ first octant on read, with r = e mod 512 and o = e / 512 (integer):
      - S(512 - r)
 
 Index 512 (45 degrees) is not in the macro. It is the constant C = S =
-round(G cos(pi/4)), 23170 for TWIDDLE_WIDTH = 16.
+round(G cos(pi/4)), 5792 for TWIDDLE_WIDTH = 14.
+
+``TWIDDLE_WIDTH`` may be 14 to 18. It is 14, the value that brings the cell
+count nearest the planned size: the first synthesis gave 48,820 cells at 14,
+49,285 at 16 and 50,233 at 18. The plan's estimate of 31,000 cells was
+corrected to about 49,000 at that synthesis, because the clip unit alone
+holds about 22,000 cells.
 
 Peak reduction
 --------------
@@ -625,12 +637,15 @@ strobe, using the budgets below. If not, it goes straight to the copy pass.
      - 25,000
    * - clip pass or copy pass
      - 2,200
-   * - mask sweep
-     - 800
+   * - mask sweep, one carrier every second cycle
+     - 1,100
    * - iteration (clip, forward, mask, inverse)
      - 54,000
    * - symbol with N iterations
      - 32,200 + 54,000 N
+
+The budgets are upper bounds. An iteration measures about 52,500 cycles and a
+transform about 24,700.
 
 The shortest strobe spacing is the symbol budget, 32,200 + 54,000 N cycles
 (896,200 for N = 16). Mode D at 16 iterations uses at most 63% of its nominal
@@ -668,13 +683,30 @@ At each strobe:
   assembled, its deadline still counted from that strobe. Counted as an
   underrun.
 
+The first strobe after a core reset starts processing the first symbol and
+sends nothing. A strobe that finds the engine inside an operation other than
+a copy lets that operation finish (at most one transform) before the next
+symbol starts, whose deadline still counts from the strobe. The output stage
+offers at most one sample every two cycles.
+
 Before the first symbol and between symbols ``iq_valid`` is low.
+
+The block places no timing relation between ``cell_frame`` and
+``sym_strobe``. Symbols leave in the order of the cell stream, one per strobe,
+so the frame timing at the converter follows the strobes, and a coder that
+falls behind delays the symbols (underruns) without reordering them. The
+timing unit and the coder agree on the frame start outside the block.
 
 Status
 ------
 
 The core counts the abnormal cases in saturating counters, cleared by a core
 reset, and returns them through the ring (see the interface description).
+It also measures, in ``clk`` cycles, the longest iteration since the reset
+(from the start of a clip pass to the end of the inverse transform that
+follows), the latest inverse transform, and the time from the strobe to the
+end of the copy pass of the latest finished symbol. The sustained workload
+reads these figures back through the ring.
 
 Floorplan and clocking
 ----------------------
@@ -722,6 +754,15 @@ south row. Data flows west to east and the columns follow it.
      - output buffer B
      -
      - clip_unit, output_stage
+
+The sizes follow from the first synthesis. The standard cells take about
+0.77 mm2 after the scan swap (synthesis buffers left out), so the rows left
+free of macros and halos must hold about 1.48 mm2 at 52%. With the macros'
+2.46 mm2 and their halos this gives an outline of 3846.72 x 1084.86 um
+(3.55:1) at ``TWIDDLE_WIDTH`` = 14. The 2048x64 macros (627 um high) leave a
+channel of about 450 um in columns 1 and 5, the 1024-word macros facing each
+other about 404 um in columns 2 and 3, and the 512x64 opposite output buffer A
+about 259 um in column 4, each including the 20 um halos.
 
 Utilization is the standard-cell area at global placement (scan flops and
 clock gates included, taps, fill, repair and clock-tree cells excluded) over

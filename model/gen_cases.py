@@ -10,7 +10,7 @@ from .config import Config
 from .output import stream_lines, symbol_line, symbol_stream
 from .ring import chain_line
 from .symbol import process_symbol
-from .tables import (GUARD_LENGTH, MSC, SYMBOL_PERIOD, SYMBOLS_PER_FRAME, TRANSFORM_SIZE,
+from .tables import (GUARD_LENGTH, SYMBOL_PERIOD, SYMBOLS_PER_FRAME, TRANSFORM_SIZE,
                      carrier_map)
 from .twiddle import TWIDDLE_WIDTH, table_word, twiddle
 
@@ -36,6 +36,8 @@ class Segment:
     super_frames: list
     symbols: int
     updates: list = field(default_factory=list)
+    prefix: list = field(default_factory=list)
+    framing_errors: int = 0
 
 
 @dataclass
@@ -67,7 +69,7 @@ def frame_cells(config, frame, rng):
 
 def segment_cells(segment, rng):
     """port cells of a segment, with the cell number at which each update is loaded"""
-    cells = []
+    cells = list(segment.prefix)
     loads = []
     frame_ends = []
     for number, (config, frames) in enumerate(segment.super_frames):
@@ -96,11 +98,26 @@ def run_segment(segment, rng, revision, width):
         updates.append((cell, assembler_symbol(segment, update.super_frame + 1), update.config))
         active = update.config
     symbols, port = assemble(cells, updates)
-    assert port.framing_errors == 0
+    assert port.framing_errors == segment.framing_errors
     assert len(symbols) > segment.symbols, "the symbol processed at the last strobe is not assembled"
     results = [process_symbol(s.values, s.config, revision, width)[0]
                for s in symbols[:segment.symbols]]
     return cells, loads, frame_ends, symbols[:segment.symbols], results
+
+
+def strobe_gaps(symbols, spacing):
+    """cycles from strobe k - 1 to strobe k, for k = 1 to the symbol count"""
+    if spacing is not None:
+        return [spacing] * len(symbols)
+    return [shortest_spacing(symbol.config.iterations) for symbol in symbols]
+
+
+def spacing_changes(gaps):
+    pairs = []
+    for strobe, gap in enumerate(gaps, 1):
+        if not pairs or gap != pairs[-1][1]:
+            pairs.append((strobe, gap))
+    return pairs
 
 
 def write_lines(path, lines):
@@ -118,13 +135,12 @@ def build_case(spec, root, revision="base", width=TWIDDLE_WIDTH):
     keys = []
     update_keys = []
     cycles = 0
-    spacing = spec.spacing
-    if spacing is None:
-        spacing = max(shortest_spacing(min(config.iterations, 16))
-                      for segment in spec.segments for config, _ in segment.super_frames)
+    spacing = 0
 
     for number, segment in enumerate(spec.segments):
         cells, loads, frame_ends, symbols, results = run_segment(segment, rng, revision, width)
+        gaps = strobe_gaps(symbols, spec.spacing)
+        spacing = max([spacing] + gaps)
         first_cell = len(cell_lines)
         first_symbol = len(symbol_lines)
         keys.append("segment.%d.ring = %d" % (number, len(ring_lines)))
@@ -147,9 +163,14 @@ def build_case(spec, root, revision="base", width=TWIDDLE_WIDTH):
         keys.append("segment.%d.first_strobe = %d %d" % (number, first_cell + frame_ends[0], FIRST_STROBE_DELAY))
         keys.append("segment.%d.strobes = %d" % (number, strobes))
         keys.append("segment.%d.symbols = %d %d" % (number, first_symbol, len(symbols)))
+        changes = spacing_changes(gaps)
+        if len(changes) > 1:
+            keys.append("segment.%d.spacing = %s" % (number, " ".join("%d %d" % pair for pair in changes)))
+        if segment.framing_errors:
+            keys.append("segment.%d.framing_errors = %d" % (number, segment.framing_errors))
         last_guard = GUARD_LENGTH[symbols[-1].config.mode]
         cycles += (SEGMENT_OVERHEAD + frame_ends[0] + FIRST_STROBE_DELAY
-                   + (strobes - 1) * spacing + last_guard + TRANSFORM_SIZE)
+                   + sum(gaps) + last_guard + TRANSFORM_SIZE)
 
     header = ["segments = %d" % len(spec.segments),
               "strobe_spacing = %d" % spacing,
@@ -169,66 +190,71 @@ def build_case(spec, root, revision="base", width=TWIDDLE_WIDTH):
 
 
 def workload():
-    config = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=16,
+    # 20 iterations and 20 tones act as 16 each
+    config = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=20,
                     threshold=4000, step=0x8000,
-                    **tones(*range(45, 53), *range(-52, -44)))
+                    **tones(*range(45, 53), *range(-52, -44), count=20))
     return CaseSpec("workload", 1, [Segment([(config, 1)], 2)], spacing=SYMBOL_PERIOD[3])
 
 
 def modes():
     settings = [
-        # mode, occupancy, msc_qam, sdc_qam, threshold, step, tones, symbols
-        (0, 0, 1, 0, 3900, 0x8000, tones(-3, 1, 103, 110, 18, 40, 0, count=5), 3),
-        (0, 1, 0, 1, 4100, 0x4000, tones(-1, 0, 115, 120, -2), 3),
-        (0, 2, 1, 1, 5500, 0xFFFF, tones(*range(103, 111), *range(-110, -102)), 3),
-        (0, 3, 0, 0, 5800, 0x2000, tones(115, -115, 1, 54), 3),
-        (1, 0, 0, 0, 3700, 0x8000, tones(-1, -5, 0, 92, 95), 3),
-        (1, 1, 1, 1, 3900, 0xC000, tones(0, 104, 110, -20, 16, count=3), 3),
-        (1, 2, 0, 1, 5200, 0x6000, tones(92, 93, 94, -92, -93, -94), 3),
-        (1, 3, 1, 0, 5500, 0x8000, tones(0, 104, -104, 255, -256), 3),
-        (2, 0, 1, 1, 4500, 0x8000, tones(0, 70, -70, 71, -71, 33), 4),
-        (3, 1, 0, 0, 3600, 0x8000, tones(0, 45, -45, 46, -46, 7, 8), 4),
+        # mode, occupancy, msc_qam, sdc_qam, iterations, threshold, step, tones, symbols
+        (0, 0, 1, 0, 0, 3900, 0x8000, tones(-3, 1, 103, 110, 18, 40, 0, count=5), 3),
+        (0, 1, 0, 1, 0, 4100, 0x4000, tones(-1, 0, 115, 120, -2), 3),
+        (0, 2, 1, 1, 1, 5500, 0xFFFF, tones(*range(103, 111), *range(-110, -102), count=13), 3),
+        (0, 3, 0, 0, 0, 5800, 0x2000, tones(115, -115, 1, 54), 3),
+        (1, 0, 0, 0, 0, 3700, 0x8000, tones(-1, -5, 0, 92, 95), 3),
+        (1, 1, 1, 1, 0, 3900, 0xC000, tones(0, 104, 110, -20, 16, count=3), 3),
+        (1, 2, 0, 1, 0, 5200, 0x6000, tones(92, 93, 94, -92, -93, -94), 3),
+        (1, 3, 1, 0, 0, 5500, 0x8000, tones(0, 104, -104, 255, -256), 3),
+        (2, 0, 1, 1, 1, 4500, 0x8000, tones(0, 70, -70, 255, -256, 33, 12, 71, -71, count=7), 4),
+        (3, 1, 0, 0, 0, 3600, 0x8000, tones(0, 45, -45, 46, -46, 7, 8), 4),
     ]
     segments = []
-    for mode, occupancy, msc_qam, sdc_qam, threshold, step, tone_fields, count in settings:
+    for mode, occupancy, msc_qam, sdc_qam, iterations, threshold, step, tone_fields, count in settings:
         config = Config(mode=mode, occupancy=occupancy, msc_qam=msc_qam, sdc_qam=sdc_qam,
-                        iterations=1, threshold=threshold, step=step, **tone_fields)
+                        iterations=iterations, threshold=threshold, step=step, **tone_fields)
         segments.append(Segment([(config, 1)], count))
     return CaseSpec("modes", 2, segments)
 
 
-def interleave():
-    config = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=0,
-                    **tones(45, -45, 50, -50))
-    layout = carrier_map(3, 3)
-    per_frame = SYMBOLS_PER_FRAME[3]
-
-    # run on to the first symbol of the second super frame with cells of multiplex frame 4
-    for index in range(3 * per_frame):
-        frame, symbol = divmod(index, per_frame)
-        positions = layout.cell[frame, symbol][layout.classes[frame, symbol] == MSC]
-        if positions.size and positions.max() >= layout.mux_cells:
-            break
-    symbols = 3 * per_frame + index + 1
-    return CaseSpec("interleave", 3, [Segment([(config, 3), (config, 2)], symbols)])
-
-
 def superframe():
-    config = Config(mode=0, occupancy=3, msc_qam=1, sdc_qam=0, iterations=0,
+    mode_a = Config(mode=0, occupancy=3, msc_qam=1, sdc_qam=0, iterations=0,
                     **tones(-115, 115, -116, 116))
-    symbols = 2 * 3 * SYMBOLS_PER_FRAME[0]
-    return CaseSpec("superframe", 4, [Segment([(config, 3), (config, 3), (config, 1)], symbols)])
+    mode_d = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=0, threshold=4600,
+                    step=0x5000, **tones(-48, -47, 47, 48))
+    # same frame format as mode_a, so the last mode A frame before the D super frame is read again
+    mode_a_iterated = Config(mode=0, occupancy=3, msc_qam=1, sdc_qam=0, iterations=1, threshold=5000,
+                             step=0x6000, **tones(-120, -116, -115, 115, 116, 120, 47, 48))
+
+    # the third symbol after the D super frame is the first with MSC cells
+    symbols = 2 * 3 * SYMBOLS_PER_FRAME[0] + 3 * SYMBOLS_PER_FRAME[3] + 3
+    segment = Segment([(mode_a, 3), (mode_a, 3), (mode_d, 3), (mode_a_iterated, 1)], symbols,
+                      [Update(mode_d, 1, 2), Update(mode_a_iterated, 2, 2)])
+    return CaseSpec("superframe", 4, [segment])
 
 
-def mode_change():
-    mode_d = Config(mode=3, occupancy=3, msc_qam=1, sdc_qam=1, iterations=0,
-                    **tones(-48, -47, 47, 48))
-    mode_a = Config(mode=0, occupancy=3, msc_qam=0, sdc_qam=1, iterations=0,
-                    **tones(-116, -115, 115, 116))
-    symbols = 3 * SYMBOLS_PER_FRAME[3] + 3 * SYMBOLS_PER_FRAME[0] + 2
-    segment = Segment([(mode_d, 3), (mode_a, 3), (mode_d, 1)], symbols,
-                      [Update(mode_a, 0, 2), Update(mode_d, 1, 2)])
-    return CaseSpec("mode_change", 5, [segment])
+def framing():
+    config = Config(mode=1, occupancy=0, msc_qam=0, sdc_qam=1, iterations=0,
+                    **tones(-1, -10, 16, 92))
+    layout = carrier_map(1, 0)
+    rng = np.random.default_rng(80)
+    cells = [frame_cells(config, 0, rng) for _ in range(3)]
+    fac_start = layout.sdc_cells
+    msc_start = fac_start + layout.fac_cells
+
+    # a type 3 cell among the SDC cells, then cells discarded while waiting, a FAC frame start among them
+    prefix = cells[0][:40] + [((3 << 6) | 9, False)]
+    prefix += [((2 << 6) | 3, True)] + cells[0][fac_start + 1:msc_start + 200]
+
+    # cell_frame high on an MSC cell inside the multiplex frame
+    prefix += cells[1][:msc_start + 500] + [(cells[1][msc_start + 500][0], True)]
+    prefix += cells[1][msc_start + 501:msc_start + 550]
+
+    # a super frame start among the FAC cells, taken as the start of the next super frame
+    prefix += cells[2][:fac_start + 10]
+    return CaseSpec("framing", 8, [Segment([(config, 1)], 3, prefix=prefix, framing_errors=3)])
 
 
 def abnormal():
@@ -241,7 +267,7 @@ def reset():
     return CaseSpec("reset", 7, [Segment([(Config(), 1)], 4)])
 
 
-CASES = (workload, modes, interleave, superframe, mode_change, abnormal, reset)
+CASES = (workload, modes, superframe, framing, abnormal, reset)
 
 
 def clip_sweep(root):

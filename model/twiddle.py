@@ -3,7 +3,7 @@ from functools import lru_cache
 
 import numpy as np
 
-TWIDDLE_WIDTH = 16
+TWIDDLE_WIDTH = 14
 TABLE_WORDS = 512
 CORDIC_STAGES = 20
 EXTRA_BITS = 6

@@ -1,7 +1,7 @@
 module lagan_mod
   import lagan_pkg::*;
 #(
-  parameter int TWIDDLE_WIDTH = 16
+  parameter int TWIDDLE_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -55,6 +55,11 @@ def test_case_structure():
             assert first == total_symbols
             total_symbols += count
             assert int(keys["segment.%d.strobes" % segment]) == count + 1
+            if "segment.%d.spacing" % segment in keys:
+                pairs = [int(v) for v in keys["segment.%d.spacing" % segment].split()]
+                strobes = pairs[0::2]
+                assert strobes[0] == 1 and strobes == sorted(set(strobes)) and strobes[-1] <= count
+                assert all((gap - 32200) % 54000 == 0 and 32200 <= gap <= 896200 for gap in pairs[1::2])
             line = int(keys["segment.%d.ring" % segment])
             assert int(cells[int(keys["segment.%d.cells" % segment].split()[0])], 16) >> 6 == 0b101
             assert unpack(int(ring[line], 16)).mode == "ABCD".index(symbols[first][1])
@@ -62,3 +67,12 @@ def test_case_structure():
         for update in range(int(keys["updates"])):
             line, cell = (int(v) for v in keys["update.%d" % update].split())
             assert line < len(ring) and int(cells[cell], 16) >> 8 == 1
+
+
+def test_framing_case():
+    keys = read_keys(CASES / "framing" / "case.txt")
+    cells = [int(line, 16) for line in (CASES / "framing" / "cells.txt").read_text().split()]
+    assert int(keys["segment.0.framing_errors"]) == 3
+    assert any(cell >> 6 & 3 == 3 for cell in cells)
+    starts = [n for n, cell in enumerate(cells) if cell >> 6 == 0b101]
+    assert len(starts) == 4 and int(keys["segment.0.first_strobe"].split()[0]) > starts[-1]

@@ -63,10 +63,13 @@ def test_forward_of_single_tone():
     n = np.arange(4096)
     tone = 2000 * np.exp(-2j * np.pi * 7 * n / 4096)
     samples = np.array([np.rint(tone.real), np.rint(tone.imag)]).astype(np.int64)
-    bins = forward_transform(to_bit_reversed(samples))
-    assert abs(bins[0, 4096 - 7] - 2000 * 4096 // 256) <= 8
     others = np.delete(np.arange(4096), 4096 - 7)
-    assert np.abs(bins[:, others]).max() <= 32
+
+    # a 14-bit table falls short of unity by 2^-13 on each rotated stage, about 30 LSB here
+    for width, tolerance in ((16, 8), (14, 32)):
+        bins = forward_transform(to_bit_reversed(samples), width)
+        assert abs(bins[0, 4096 - 7] - 2000 * 4096 // 256) <= tolerance, width
+        assert np.abs(bins[:, others]).max() <= 32, width
 
 
 def test_round_trip():

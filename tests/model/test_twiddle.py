@@ -9,6 +9,8 @@ def test_constants():
     assert cordic_angles()[-1] == 5
     assert cordic_start(16) == 1273463
     assert diagonal(16) == 23170
+    assert cordic_start(14) == 318337
+    assert diagonal(14) == 5792
 
 
 def test_table_against_cos_sin():
@@ -24,8 +26,10 @@ def test_table_against_cos_sin():
 def test_table_ends():
     table = twiddle_table(16)
     assert table[0] == (32767, 0)
-    assert table_word(0) == 32767 << 32
-    assert table_word(1) == (32767 << 32) | 50
+    assert table_word(0, 16) == 32767 << 32
+    assert table_word(1, 16) == (32767 << 32) | 50
+    assert table_word(0) == 8191 << 32
+    assert table_word(1) == (8191 << 32) | 13
 
 
 def test_fold_covers_half_circle():
@@ -39,11 +43,15 @@ def test_fold_covers_half_circle():
 
 
 def test_fold_diagonal_and_axes():
-    assert twiddle(512) == (23170, 23170)
-    assert twiddle(1536) == (-23170, 23170)
-    assert twiddle(1024) == (0, 32767)
-    assert twiddle(0) == (32767, 0)
-    table = twiddle_table(16)
-    assert twiddle(513) == (table[511][1], table[511][0])
-    assert twiddle(1025) == (-table[1][1], table[1][0])
-    assert twiddle(2047) == (-table[1][0], table[1][1])
+    assert twiddle(512, 16) == (23170, 23170)
+    assert twiddle(1536, 16) == (-23170, 23170)
+    assert twiddle(1024, 16) == (0, 32767)
+    assert twiddle(0, 16) == (32767, 0)
+    assert twiddle(512) == (5792, 5792)
+    assert twiddle(1536) == (-5792, 5792)
+    assert twiddle(1024) == (0, 8191)
+    for width in (14, 16):
+        table = twiddle_table(width)
+        assert twiddle(513, width) == (table[511][1], table[511][0])
+        assert twiddle(1025, width) == (-table[1][1], table[1][0])
+        assert twiddle(2047, width) == (-table[1][0], table[1][1])
