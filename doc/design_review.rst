@@ -29,26 +29,26 @@ First review
        nominal period. A strobe during a copy delays the start until the copy
        ends, and a strobe before the first result sends a zero symbol. Both
        are counted.
-     - STROBE_RUNS
+     - ``abnormal``
    * - L2
      - After a reset or a format change the interleaver reads frames never
        written, whose contents are unknown after power-up.
      - high
      - Six slots with a valid bit and a format tag, cleared by a core reset.
        An empty source gives a defined index.
-     - INTERLEAVE_RUNS, gate-level runs from random starts
+     - ``superframe``, gate-level runs from random starts
    * - L3
      - One global take-effect point breaks the symbols in flight.
      - high
      - Frames, symbol slots and output buffers carry their own
        configuration.
-     - MODE_CHANGE_RUN
+     - ``superframe``
    * - L4
      - After ``rst_n`` alone a frame that starts at once runs on reset
        values.
      - high
      - ``cell_ready`` stays low until the first set has crossed.
-     - RESET_RUN
+     - ``reset``, ``modes``
    * - L5
      - The ECO's flops must join clock leaves that are already full.
      - medium
@@ -92,20 +92,22 @@ First review
      - high
      - The stall holds the reads only, and lasts until the pipeline is
        empty.
-     - engine unit test, bank-conflict assertion in every run
+     - engine unit test (hazards at offsets 1 to 8 in every transform),
+       bank-conflict assertion in every run
    * - O2
      - Multiplex frames do not line up with transmission frames.
      - medium
      - The interleaver works on multiplex frames of NMUX cells, the assembler
        fills the super frame's MSC positions as one stream with dummy cells
        at the end, and the coder is held back by ``cell_ready``.
-     - SUPERFRAME_RUN
+     - ``superframe``
    * - O3
      - Exponents 512 and 1536 fold to a 513th table entry that the macro
        lacks.
      - medium
      - Index 512 is a constant.
-     - twiddle unit test, every transform of every run
+     - engine unit test (all 2,048 folded twiddles), every transform of
+       every run
    * - lesser
      - Reset synchronizers in test mode, tone mask classes, strobe spacing of
        short runs, OR of gate enables on shared macros, hold buffers at the
@@ -132,7 +134,7 @@ Second review
      - high
      - An empty source gives a pseudo-random index from a 15-bit register
        stepped per cell, in the RTL and the model.
-     - INTERLEAVE_RUNS
+     - ``superframe``
    * - R2
      - A format change marks every slot empty, so cells of frames still being
        sent are lost, and a change inside a super frame leaves SDC cells
@@ -140,30 +142,30 @@ Second review
      - high
      - Formats change only at a super frame start, slots are not cleared on a
        change, and a slot counts as empty when its format differs.
-     - MODE_CHANGE_RUN
+     - ``superframe``
    * - R3
      - New reserved tones are used with the old mode for up to a super
        frame and radiate outside the channel.
      - high
      - A set that changes the format applies whole with the super frame
        that starts under it.
-     - MODE_CHANGE_RUN
+     - ``superframe``
    * - R4
      - A set written while the core is held in reset is lost.
      - medium
      - While the core is in reset the ring accepts every update and keeps the
        request closed, and sends the set written last after the release.
-     - RESET_RUN
+     - ``reset``, ``modes``
    * - R5
      - A strobe while the previous symbol is still leaving is undefined.
      - medium
      - The offered sample completes, the rest is dropped, the new symbol
        starts, and the event is counted.
-     - STROBE_RUNS
+     - ``abnormal``
    * - R6
      - A ring reset during the transfer loads a mixed set into the core.
      - medium
      - The core makes a captured set active only if the synchronized request
        is still present four cycles later, and the ring reset clears the
        request.
-     - RESET_RUN
+     - ``reset``, ``modes``

@@ -1,0 +1,27 @@
+Trace baseline
+==============
+
+The RTL of commit 56a1586 (``TWIDDLE_WIDTH`` = 14) is the RTL of the first
+trial netlist, the one taken through global placement. Its hash stands in
+``runs/trace_baseline.txt``, which ``make trace-compare`` reads.
+
+Any later restructuring of the FFT engine's stall loop must keep every port
+trace cycle-identical to this RTL over the sustained workload. The script
+runs both designs side by side on the workload stimulus (two symbols of mode
+D with 16 iterations, strobes at mode D's period, a fixed ``iq_ready``
+pattern, then a status read through the ring) and compares every output port
+on every ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Compared
+     - Result
+   * - baseline against itself (commit 56a1586)
+     - 2,897,985 cycles
+     - TRACE PASS
+   * - baseline against a copy with one constant of the clip unit changed
+       (not committed)
+     - difference at cycle 1,439,641 on ``iq_data``
+     - TRACE FAIL, as intended
