@@ -252,15 +252,15 @@ def framing():
     prefix += cells[1][:msc_start + 500] + [(cells[1][msc_start + 500][0], True)]
     prefix += cells[1][msc_start + 501:msc_start + 550]
 
-    # a super frame start among the FAC cells, taken as the start of the next super frame
-    prefix += cells[2][:fac_start + 10]
+    # a super frame start in place of the last FAC cell, taken as the start of the next super frame
+    prefix += cells[2][:fac_start + layout.fac_cells - 1]
     return CaseSpec("framing", 8, [Segment([(config, 1)], 3, prefix=prefix, framing_errors=3)])
 
 
 def abnormal():
     config = Config(mode=1, occupancy=1, msc_qam=1, sdc_qam=1, iterations=2,
                     threshold=3800, step=0x8000, **tones(-10, -5, 0, 104, 105, 110))
-    return CaseSpec("abnormal", 6, [Segment([(config, 1)], 4)], partial_results=True)
+    return CaseSpec("abnormal", 6, [Segment([(config, 1)], 5)], partial_results=True)
 
 
 def reset():

@@ -1,0 +1,56 @@
+Mutants
+=======
+
+``signoff run signoff/lagan_mod.toml --only coverage,mutants`` on the bench of
+seven runs. The first run left eight survivors and passed the bars (26 of 30
+overall, 15 of 20 in control logic). Three of them showed gaps in the bench,
+which now has tests for them; the other five change no output under any input
+sequence, by the arguments below, and stay listed as survivors because the
+command could not prove that itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Place
+     - Outcome
+   * - 94
+     - ``fft_engine``: ``op == OP_COPY`` stuck at 1 in ``pair_active``
+     - caught by ``abnormal``: a strobe in the forward transform after a
+       clip pass must send the copy made by that pass, while the mutant
+       overwrites it with a false copy
+   * - 104
+     - ``cell_input``: ``!start`` stuck at 1 in ``item_last``
+     - caught by ``framing``: a super frame start in place of the last FAC
+       cell
+   * - 108
+     - ``cell_interleaver``: ``accept`` stuck at 1 for ``slot_valid``
+     - caught by ``superframe``: the coder leaves a free cycle after every
+       cell with ``cell_frame``, so a frame start is held for an edge
+   * - 8
+     - ``twiddle_cordic``: bit 6 inverted in ``x_rounded < 0``
+     - equivalent: a signed comparison with 0 reads only the sign bit
+   * - 18
+     - ``symbol_store``: assembler data bit 16 stuck at 1
+     - equivalent: A written by the assembler is never read, because every
+       symbol runs the load sweep, which writes A = 0 to all 512 words of
+       its slot, before any mask sweep
+   * - 19
+     - ``lagan_mod``: ``config_update`` stuck at 0 in the front clock gate's
+       enable
+     - equivalent: no front-end register reads the active set except on a
+       cell transfer or while busy, so the extra edge changes nothing
+   * - 99
+     - ``fft_address``: ``valid`` never reset
+     - equivalent: after a core reset the next operation is always a zero
+       pass, which enables no bank access and lets the stale entry drain
+   * - 105
+     - ``cell_interleaver``: ``in_superframe`` stuck at 1 for
+       ``incoming_format``
+     - equivalent: the format is taken only on a first item, and every
+       first item that is not a super frame start follows the start that set
+       the same format
+
+After the new tests the run gives 27 of 30 caught overall and 18 of 20 in
+control logic (460 s with six cores). Each new test was seen to fail on a
+scratch copy of the RTL carrying its mutant and to pass on the real RTL.
