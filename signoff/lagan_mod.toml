@@ -61,3 +61,40 @@ name = ["ring_in", "ring_shift", "ring_update", "ring_out"]
 modes = ["shift"]
 input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
+
+# scan ports, timed against their chain's clock in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# resets: asserted asynchronously, released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are released through a two-stage synchronizer on their own clock"
+
+# in scan shift the reset synchronizers pass the pins straight through
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every reset"
+
+# ring to core handshake flags, each through sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.core_awake", "u_config_sync.config_valid"]
+reason = "request, acknowledge, core state and set-valid flags of the configuration handshake"
+
+# held register sets, captured on a synchronized handshake flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_config.registers*"]
+reason = "held while the request is open; the core captures it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_hold*"]
+reason = "held from the acknowledge on; the ring side loads it when the synchronized acknowledge rises"
