@@ -9,6 +9,9 @@ SYNTHESIZE = TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
 # layout steps, each a script that ends the run and exits non-zero on a Tcl error
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# global routes stay on the tracks, since the router would otherwise lay upper-layer wires between them
+export GLOBAL_ROUTE_ARGS = -keep_to_tracks
+
 # pictures come from OpenROAD, which reads DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit
 
