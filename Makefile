@@ -14,6 +14,11 @@ export THREADS TWIDDLE_WIDTH
 
 BUILD = build/$(DESIGN_NAME)
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+FINAL = $(BUILD)/final
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
+             $(foreach m,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME).$(m).sdc) \
+             $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(c).lib $(VIEWS)/$(DESIGN_NAME)_$(c).spef)
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
@@ -27,8 +32,9 @@ export OUTLINE_CELL_AREA
 export OUTLINE_FILE ?= $(or $(wildcard flow/$(DESIGN_NAME).outline.tcl),$(BUILD)/outline.tcl)
 
 OPENROAD = openroad -no_init -no_splash -exit
+GDS_MERGE = klayout -zz -r
 
-.PHONY: ci all synth synth-counts outline floorplan pdn place picture early eqcheck floorplan-check clean FORCE
+.PHONY: ci all synth synth-counts outline floorplan pdn place scan cts groute route final views clock-report signoff picture early eqcheck floorplan-check clean FORCE
 all: place
 
 # landing checks, as CI runs them
@@ -40,6 +46,12 @@ outline: $(OUTLINE_FILE)
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/place.png
+scan: $(BUILD)/5_scan.odb
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+final: $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png
+views: $(VIEW_FILES)
 picture: $(BUILD)/place.png
 
 # a stage's stamp changes only when the content of its inputs or the values of its settings change,
@@ -73,14 +85,14 @@ synth-counts: $(STAMPS)/synth
 
 # outline from the synthesized area
 $(STAMPS)/outline: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/outline.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),CORE_UTILIZATION CORE_MARGIN PIN_COLUMN_WIDTH MACRO_PLACE_HALO MACRO_ROW_GAP SCAN_SWAP OUTLINE_CELL_AREA PLACE_SITE LEF_FILES)
+	$(call stamp,$(SYNTH_NETLIST) flow/outline.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),CORE_UTILIZATION CORE_MARGIN PIN_COLUMN_WIDTH MACRO_PLACE_HALO MACRO_ROW_GAP COLUMN_GAPS SCAN_SWAP OUTLINE_CELL_AREA PLACE_SITE LEF_FILES)
 
 $(BUILD)/outline.tcl: $(STAMPS)/outline
 	NETLIST=$(SYNTH_NETLIST) $(call layout_step,flow/outline.tcl,outline)
 
 # floorplan: outline, macros, pins and the scan swap
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(OUTLINE_FILE) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(OUTLINE_FILE) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),MACRO_PLACE_HALO MACRO_ROW_GAP PIN_COLUMN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V SCAN_SWAP SCAN_ENABLE_PORT CLOCK_GATE_CELL TIELO_CELL_AND_PORT LEF_FILES LIB_FILES)
+	$(call stamp,$(SYNTH_NETLIST) $(OUTLINE_FILE) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),MACRO_PLACE_HALO MACRO_ROW_GAP COLUMN_GAPS PIN_COLUMN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V SCAN_SWAP SCAN_ENABLE_PORT CLOCK_GATE_CELL TIELO_CELL_AND_PORT LEF_FILES LIB_FILES)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	NETLIST=$(SYNTH_NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) $(call layout_step,flow/floorplan.tcl,2_floorplan)
@@ -100,9 +112,83 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/3_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) REPORT_DIR=$(REPORTS) \
 	    $(call layout_step,flow/place.tcl,4_place)
 
+# scan chains stitched by placement, port buffers
+SCAN_CHAIN_FILE = $(BUILD)/scan_chains.txt
+$(STAMPS)/scan: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(BUILD)/4_place.odb flow/scan_stitch.tcl flow/load.tcl $(SDC_FILES),SCAN_SWAP SCAN_CHAINS SCAN_STRIPE_WIDTH SCAN_CHAIN_END_EXCLUDE CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(BUILD)/5_scan.odb: $(STAMPS)/scan
+	INPUT_DB=$(BUILD)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) \
+	    $(call layout_step,flow/scan_stitch.tcl,5_scan)
+
+# clock trees, then setup and hold repair at both corners
+$(STAMPS)/cts: $(BUILD)/5_scan.odb FORCE
+	$(call stamp,$(BUILD)/5_scan.odb flow/cts.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
+	INPUT_DB=$(BUILD)/5_scan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) $(call layout_step,flow/cts.tcl,6_cts)
+
+# global routing, with timing repair and antenna diodes
+$(STAMPS)/groute: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(BUILD)/6_cts.odb flow/global_route.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER GRT_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ARGS SLEW_MARGIN CAP_MARGIN ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(BUILD)/7_groute.odb: $(STAMPS)/groute
+	INPUT_DB=$(BUILD)/6_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) $(call layout_step,flow/global_route.tcl,7_groute)
+
+# detailed routing
+$(STAMPS)/route: $(BUILD)/7_groute.odb FORCE
+	$(call stamp,$(BUILD)/7_groute.odb flow/route.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(BUILD)/8_route.odb: $(STAMPS)/route
+	INPUT_DB=$(BUILD)/7_groute.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) $(call layout_step,flow/route.tcl,8_route)
+
+# filler cells, the final database, DEF and netlist, and the GDS
+$(STAMPS)/final: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(BUILD)/8_route.odb flow/final.tcl flow/load.tcl $(SDC_FILES),FILL_CELLS CORNERS SLOW_LIB_FILES FAST_LIB_FILES)
+
+$(FINAL)/$(DESIGN_NAME).odb: $(STAMPS)/final
+	mkdir -p $(FINAL)
+	INPUT_DB=$(BUILD)/8_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) $(call layout_step,flow/final.tcl,9_final)
+
+$(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).odb flow/gds.py
+	INPUT_DEF=$(FINAL)/$(DESIGN_NAME).def OUTPUT_GDS=$@ $(GDS_MERGE) flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# hand-off views: GDS, abstract, netlist, constraints by mode, and Liberty and parasitics by corner
+$(VIEWS)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(FINAL)/$(DESIGN_NAME).odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	INPUT_DB=$< OUTPUT_LEF=$(VIEWS)/$(DESIGN_NAME).lef OUTPUT_NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
+	    $(call layout_step,flow/views.tcl,views)
+
+$(VIEWS)/$(DESIGN_NAME).%.sdc: $(FINAL)/$(DESIGN_NAME).odb flow/mode_view.tcl $(SDC_FILES) flow/$(DESIGN_NAME).%.sdc
+	mkdir -p $(VIEWS)
+	INPUT_DB=$< VIEW_SDC=flow/$(DESIGN_NAME).$*.sdc OUTPUT_SDC=$@ $(call layout_step,flow/mode_view.tcl,view_$*_sdc)
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(FINAL)/$(DESIGN_NAME).odb flow/timing_views.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	INPUT_DB=$< VIEW_LIB_FILES="$(VIEW_LIB_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) VIEW_SDC=flow/$(DESIGN_NAME).func.sdc \
+	    VIEW_LIBRARY=$(DESIGN_NAME)_$* OUTPUT_LIB=$(VIEWS)/$(DESIGN_NAME)_$*.lib OUTPUT_SPEF=$(VIEWS)/$(DESIGN_NAME)_$*.spef \
+	    $(call layout_step,flow/timing_views.tcl,view_$*)
+
+# insertion delay, skew, port registers and free leaf places of a stage after the tree
+CLOCK_REPORT_STAGE ?= 6_cts
+clock_parasitics = $(if $(filter 6_cts,$(1)),placement,$(if $(filter 7_groute,$(1)),global_routing,extracted))
+clock-report: $(BUILD)/$(CLOCK_REPORT_STAGE).odb
+	INPUT_DB=$< CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_PARASITICS=$(call clock_parasitics,$(CLOCK_REPORT_STAGE)) \
+	    SDC_FILE=flow/$(DESIGN_NAME).func.sdc CLOCK_REPORT_FILE=$(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt \
+	    $(call layout_step,scripts/clock_report.tcl,$(CLOCK_REPORT_STAGE)_clock)
+	cat $(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt
+
 # picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/4_place.odb flow/picture.tcl
-	INPUT_DEF=$(BUILD)/4_place.def PICTURE_FILE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	INPUT_DEF=$(BUILD)/4_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 $(PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# small picture of the routed layout, for the README
+$(BUILD)/final.png: $(FINAL)/$(DESIGN_NAME).odb flow/picture.tcl
+	INPUT_DEF=$(FINAL)/$(DESIGN_NAME).def PICTURE_FILE=$@ PICTURE_WIDTH=960 $(PICTURE) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/4_place.def
@@ -113,6 +199,10 @@ floorplan-check: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	test -f signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
+
+# every stage from the sources, then the sign-off of both modes as signoff/$(DESIGN_NAME).toml configures them
+signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES)
+	signoff run signoff/$(DESIGN_NAME).toml
 
 # the placed netlist against the RTL
 eqcheck: $(BUILD)/4_place.odb
@@ -131,3 +221,6 @@ trace-compare:
 reset-check: $(SYNTH_NETLIST)
 	scripts/reset_check.sh rtl
 	scripts/reset_check.sh netlist $(SYNTH_NETLIST)
+
+scan-shift: $(BUILD)/5_scan.odb
+	scripts/scan_shift.sh $(BUILD)/5_scan.def $(SCAN_CHAIN_FILE)

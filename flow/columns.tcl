@@ -42,6 +42,9 @@ proc column_offsets {} {
     set x [expr {$::env(PIN_COLUMN_WIDTH) + $halo}]
     set offsets {}
     foreach column [lsort -integer [dict keys $used]] {
+        if {[dict exists $::env(COLUMN_GAPS) $column]} {
+            set x [expr {$x + [dict get $::env(COLUMN_GAPS) $column]}]
+        }
         set x [expr {$site * ceil($x / $site)}]
         dict set offsets $column $x
         set x [expr {$x + [tcl::mathfunc::max {*}[dict values [dict get $used $column]]] + $halo}]

@@ -13,8 +13,17 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(call macro_view,lef/$(m).
 export LEF_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach m,$(SRAM_MASTERS),$(call macro_view,lib/$(m)_slow_1p08V_125C.lib))
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(call macro_view,lib/$(m)_fast_1p32V_m55C.lib))
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach m,$(SRAM_MASTERS),$(call macro_view,lib/$(m)_typ_1p20V_25C.lib))
 export LIB_FILES = $(SLOW_LIB_FILES)
+# from scan stitching on, setup and hold are timed and repaired at both corners
+export CORNERS = slow fast
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(call macro_view,gds/$(m).gds))
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # synthesis
 # latches and scan flops stay out of the netlist, so every flop has a scan twin for the swap after the floorplan
@@ -32,6 +41,9 @@ export CORE_MARGIN = 4.8
 export PIN_COLUMN_WIDTH = 130
 export MACRO_PLACE_HALO = 20 20
 export MACRO_ROW_GAP = 2.4
+# output buffer A (column 4, south) faces the column 4 channel, while the output stage and most of the clip
+# unit sit in column 5, whose channel lies below buffer B; a wider gap before column 5 joins the two channels
+export COLUMN_GAPS = 5 80
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3
@@ -40,6 +52,10 @@ export IO_PLACER_V = Metal2
 # scan
 export SCAN_SWAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 export SCAN_ENABLE_PORT = scan_en
+# chains by clock, numbered in this order from scan_in[0]
+export SCAN_CHAINS = clk 8 ring_clk 1
+export SCAN_STRIPE_WIDTH = 40
+export SCAN_CHAIN_END_EXCLUDE = *.first_stage*
 
 # power grid
 export PDN_RAIL_WIDTH = 0.44
@@ -53,3 +69,48 @@ export PDN_MACRO_STRAP_PITCH = 30.0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and timing repair
+# leaves of seven sinks leave one place under the fanout limit of 8 for flops that a later change adds
+export CTS_CLUSTER_SIZE = 7
+# inverters as well as buffers, which keeps the insertion delay within the 2.5 ns planned at the slow corner
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_MAX_SKEW = 0.15
+export SETUP_SLACK_MARGIN = 0
+# hold is repaired with 0.1 ns in hand, mostly at the SRAM inputs (0.36 ns of hold at the fast corner), since
+# the flow times nominal wires and sign-off the fast corner's smaller ones
+export HOLD_SLACK_MARGIN = 0.1
+
+# global routing
+# the vertical wires between the channels of columns 4 and 5 overflow any capacity held back on Metal2
+# (1,032 tracks at 0.65), and the detailed router routes them clean at full capacity
+export GRT_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0
+export MIN_CLOCK_TRUNK_LAYER = Metal4
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+
+# filler
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# hand-off views
+# the slow and fast views take the kit's largest and smallest extraction rules, the typical one the flow's own
+export VIEW_CORNERS = slow typ fast
+export VIEW_MODES = func shift
+KIT_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+VIEW_RCX_slow = $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+VIEW_RCX_typ = $(RCX_RULES)
+VIEW_RCX_fast = $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+VIEW_LIB_slow = $(SLOW_LIB_FILES)
+VIEW_LIB_typ = $(TYP_LIB_FILES)
+VIEW_LIB_fast = $(FAST_LIB_FILES)
+
+# clock report
+# registers on port paths may lie 3% of the period or 500 ps from the mean arrival, and the test controls
+# are held as in the functional mode
+export PORT_SKEW_PCT = 3
+export PORT_SKEW_NS = 0.5
+export CLOCK_FANOUT_LIMIT = 8
+export ECO_UNITS = u_ring_config u_config_sync u_clip_unit
+export CLOCK_REPORT_QUIET_PORTS = scan_en test_mode

@@ -56,17 +56,19 @@ proc usable_area {core_height} {
 set tallest 0.0
 set blocked 0.0
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+# macros side by side in one row count once
 foreach column [dict keys [lindex [column_offsets] 0]] {
-    set height 0.0
+    set row_heights {}
     foreach {path master number row} $column_macros {
         if {$number != $column} continue
         set master [[find_macro $path $master] getMaster]
         set width [ord::dbu_to_microns [$master getWidth]]
         set height_here [ord::dbu_to_microns [$master getHeight]]
-        set height [expr {$height + $height_here + $halo_y}]
+        set before [expr {[dict exists $row_heights $row] ? [dict get $row_heights $row] : 0.0}]
+        dict set row_heights $row [expr {max($before, $height_here + $halo_y)}]
         set blocked [expr {$blocked + ($width + 2 * $halo_x) * ($height_here + $halo_y)}]
     }
-    set tallest [expr {max($tallest, $height)}]
+    set tallest [expr {max($tallest, [tcl::mathop::+ {*}[dict values $row_heights]])}]
 }
 set least_rows [expr {int(ceil($tallest / $row_height)) + 1}]
 

@@ -1,3 +1,3 @@
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(INPUT_DEF)
-save_image -width 2400 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} $::env(PICTURE_FILE)
+save_image -width $::env(PICTURE_WIDTH) -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} $::env(PICTURE_FILE)

@@ -1,0 +1,28 @@
+# one corner a session, since a model written with several corners loaded takes the slow corner's clock-to-output
+set ::clock_tree_built 1
+foreach lib $::env(VIEW_LIB_FILES) { read_liberty $lib }
+read_db $::env(INPUT_DB)
+
+# the functional constraints without set_driving_cell, whose cell would otherwise enter every input arc
+proc constraints_without_drivers {file} {
+    set in [open $file]
+    set lines {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} continue
+        if {[regexp {^\s*source\s+(flow/\S+)\s*$} $line -> nested]} {
+            lappend lines [constraints_without_drivers $nested]
+            continue
+        }
+        lappend lines $line
+    }
+    close $in
+    return [join $lines \n]
+}
+uplevel #0 [constraints_without_drivers $::env(VIEW_SDC)]
+
+source $::env(SETRC_FILE)
+set_thread_count $::env(THREADS)
+extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+write_spef $::env(OUTPUT_SPEF)
+read_spef $::env(OUTPUT_SPEF)
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(OUTPUT_LIB)

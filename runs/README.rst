@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the worst of all path groups in ns, setup
+at the slow corner and hold at the fast corner, on the parasitics of the stage reached (extracted by sign-off
+for a routed layout). Area is the standard-cell area in um2, macros left out.
+
+=======================  =================  ==================  =====  ========  ====================  ============  =======
+Run                      Stage reached      WNS (worst setup)   TNS    Hold      Overflow              DRC           Area
+=======================  =================  ==================  =====  ========  ====================  ============  =======
+``first_synthesis``      global placement   0 (+1.073)          0      not run   not run               not run       770,224
+``clock_tree``           clock tree         0 (+1.156)          0      +0.100    not run               not run       864,159
+``column_gap``           global route       0 (+1.288)          0      +0.101    1,288 tracks, then 0  0 (trial)     868,024
+``first_gds``            GDS                0 (+1.439)          0      +0.074    0                     0             861,704
+=======================  =================  ==================  =====  ========  ====================  ============  =======
+
+``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
+scan swap without the buffers of synthesis. ``clock_tree`` and ``column_gap`` ran on the outline before the gap
+before column 5, ``column_gap`` with the layer adjustments of the first global route (1,288 tracks of overflow)
+and then without them (none). The DRC count of ``column_gap`` is the router's in a trial route, and that of ``first_gds`` is sign-off's
+(the kit's deck and the router's checker).
