@@ -711,7 +711,7 @@ reads these figures back through the ring.
 Floorplan and clocking
 ----------------------
 
-The block is a strip of about 3.5:1 between the coder block (north) and the
+The block is a strip of about 3.7:1 between the coder block (north) and the
 converter block (south). The macros (2.45 mm2) stand in a row along each long
 edge with their pins facing the centre channel: R0 in the north row, MX in the
 south row. Data flows west to east and the columns follow it.
@@ -750,19 +750,25 @@ south row. Data flows west to east and the columns follow it.
      - output buffer A
      - twiddle generator
    * - 5
-     - 784 um
+     - 784 um, after an 80 um gap
      - output buffer B
      -
      - clip_unit, output_stage
 
+The gap before column 5 carries the nets between the column 5 channel and the
+pins of output buffer A, which face a channel at another height. Without it
+global routing overflowed by 1,288 tracks there.
+
 The sizes follow from the first synthesis. The standard cells take about
 0.77 mm2 after the scan swap (synthesis buffers left out), so the rows left
 free of macros and halos must hold about 1.48 mm2 at 52%. With the macros'
-2.46 mm2 and their halos this gives an outline of 3846.72 x 1084.86 um
-(3.55:1) at ``TWIDDLE_WIDTH`` = 14. The 2048x64 macros (627 um high) leave a
-channel of about 450 um in columns 1 and 5, the 1024-word macros facing each
-other about 404 um in columns 2 and 3, and the 512x64 opposite output buffer A
-about 259 um in column 4, each including the 20 um halos.
+2.46 mm2, their halos and the gap this gives an outline of 3926.88 x 1065.96
+um (3.68:1) at ``TWIDDLE_WIDTH`` = 14. The 2048x64 macros (627 um high) leave
+a channel of 432 um in columns 1 and 5, the 1024-word macros facing each other
+386 um in columns 2 and 3, and the 512x64 opposite output buffer A 240 um in
+column 4, each including the 20 um halos. The clip unit does not fit the
+column 5 channel alone: about a third of its registers are placed in columns
+3 and 4.
 
 Utilization is the standard-cell area at global placement (scan flops and
 clock gates included, taps, fill, repair and clock-tree cells excluded) over
@@ -772,12 +778,15 @@ freeze. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 straps that also cross the SRAM supply pins, and TopMetal1 straps, which are
 the block's supply pins. TopMetal2 belongs to the chip.
 
-``clk`` enters on the west edge and runs on Metal5 to column 3, from where a
-balanced spine feeds a tree in each column, so registers at both ends of the
-strip see about the same insertion delay (2.5 ns budgeted at the slow
-corner). Leaves carry at most eight sinks, and those near ``ring_config``,
-``config_sync`` and ``clip_unit`` at most seven. ``ring_clk`` has its own
-small tree in the pin column.
+``clk`` enters on the west edge. Its tree is built from the port by the tree
+builder, which runs a trunk about 1.1 mm east before it branches, so registers
+at both ends of the strip see about the same insertion delay: 1.93 ns on
+average at the slow corner against 2.5 ns budgeted, with the registers on
+port paths within 0.14 ns of the mean. A trunk fixed to column 3 was built and
+gave later and more widely spread arrivals, as the clock tree run record shows. Leaves
+carry at most eight sinks, and those near ``ring_config``, ``config_sync`` and
+``clip_unit`` at most seven. ``ring_clk`` has its own small tree in the pin
+column.
 
 Each unit group has its own clock gate: interleaver and assembler, FFT engine
 with clip unit and mask, output stage, twiddle generator. A macro used by two

@@ -1,0 +1,87 @@
+Lagan-MOD integration notes
+===========================
+
+``lagan_mod`` is a hard block for the exciter chip, placed between the coder
+block to the north and the converter block to the south. It is delivered as
+GDS, LEF, Liberty for the slow, typical and fast corners, a Verilog netlist,
+SPEF and SDC, built by ``make views`` into ``build/lagan_mod/views``. Both
+revisions (base and ECO) share the outline, the pins, the SRAMs, the clock
+tree and the power grid.
+
+Outline and pins
+----------------
+
+The outline is 3926.88 x 1065.96 um (3.68:1), fixed at RTL freeze.
+Signal pins are on Metal2 on the north and south edges and on Metal3 on the
+east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position
+   * - north
+     - ``cell_valid``, ``cell_ready``, ``cell_data[7:0]``, ``cell_frame``
+     - within the first 130 um from the west end
+   * - south
+     - ``iq_valid``, ``iq_ready``, ``iq_data[31:0]``
+     - under column 5, the easternmost
+   * - east
+     - ``sym_strobe``
+     - level with the centre channel
+   * - west
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
+       ``ring_out``, ``ring_shift``, ``ring_update``, ``test_mode``,
+       ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - anywhere on the edge
+
+Port timing is given in the interface description. The budgets count from
+the mean arrival of the clock at the block's registers, so the chip's clock
+tree delivers ``clk`` and ``ring_clk`` to the pins with its own insertion
+delay, and the block's own insertion delay (1.93 ns on average at the slow
+corner) is part of the block's Liberty view.
+
+Routing layers
+--------------
+
+The block uses Metal1 to Metal5 for signals and clocks, and TopMetal1 for its
+supply straps. TopMetal2 is free for the chip over the whole block. The chip
+must not route over the block on Metal5 or below.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Its supply pins are
+vertical TopMetal1 straps, 2.2 um wide, at a pitch of 75.6 um per net: VSS at
+x = 18.4 + 75.6 k um (53 straps) and VDD at x = 56.2 + 75.6 k um (52 straps),
+each running the height of the core. The chip feeds them from horizontal
+TopMetal2 straps across the whole block, VDD at y = 133, 383, 633 and 883 um
+and VSS at y = 258, 508, 758 and 1008 um of the block (a pitch of 250 um per
+net), with TopVia2 arrays at every crossing with a strap of its own net.
+
+The static IR drop limit of 3% per rail is the block's own share. It is
+checked with the crossings above as ideal sources, so the chip's TopMetal2
+grid and the package must keep their drop within the chip's remaining budget.
+On the sustained workload the block draws about 23 mW at the typical corner.
+
+Clocks and resets
+-----------------
+
+``clk`` (85 MHz) and ``ring_clk`` (20 MHz) are asynchronous. Both resets are
+active low, asserted asynchronously and released inside the block through a
+two-stage synchronizer on their own clock. In test mode (``test_mode`` high)
+the synchronizers pass the reset pins straight through.
+
+The ring's host must leave at least two ``ring_clk`` cycles after
+``ring_rst_n`` rises before it shifts, and must not update the ring more than
+once every 16 ``ring_clk`` cycles (an update inside that window is refused and
+counted). After a core reset the block fetches the ring's registers itself.
+
+Test
+----
+
+Scan uses nine muxed-D chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``.
+Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz.
+In functional operation ``test_mode`` and ``scan_en`` must be held low. The
+SRAMs' built-in test ports are tied off inside the block.
