@@ -201,8 +201,11 @@ early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
 
 # every stage from the sources, then the sign-off of both modes as signoff/$(DESIGN_NAME).toml configures them
+# the sign-off command, then the project's own checks; the command's verdict is kept for the exit status
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES)
-	signoff run signoff/$(DESIGN_NAME).toml
+	signoff run signoff/$(DESIGN_NAME).toml; echo $$? > $(BUILD)/signoff_status
+	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare CLOCK_REPORT_STAGE=8_route
+	exit $$(cat $(BUILD)/signoff_status)
 
 # the placed netlist against the RTL
 eqcheck: $(BUILD)/4_place.odb
@@ -222,5 +225,5 @@ reset-check: $(SYNTH_NETLIST)
 	scripts/reset_check.sh rtl
 	scripts/reset_check.sh netlist $(SYNTH_NETLIST)
 
-scan-shift: $(BUILD)/5_scan.odb
-	scripts/scan_shift.sh $(BUILD)/5_scan.def $(SCAN_CHAIN_FILE)
+scan-shift: $(FINAL)/$(DESIGN_NAME).odb
+	scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)

@@ -64,18 +64,70 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     }
 }
 
+# whether a flop's reset pin is driven by a reset net rather than tied off
+# (a tie cell, also behind buffers and inverters that repair put on the tie net, means no reset)
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    while {$pin ne "NULL"} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return 0 }
+        if {[llength [$net getBTerms]] > 0} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 0 }
+        if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} { return 1 }
+        set pin [[$driver getInst] findITerm A]
+    }
+    return 0
+}
+
 # a chain must not end on a synchronizer's first stage, whose output would then reach a port,
-# so the chain's last other flop moves to its end
+# and must end on a flop with a reset, so that scan_out is known after reset in functional mode
+proc may_end {inst} {
+    return [expr {![string match $::env(SCAN_CHAIN_END_EXCLUDE) [$inst getName]] && [has_reset $inst]}]
+}
+
+# the chain's last flop that may end it moves to its end
+set lacking {}
 dict for {port chain} $chains {
     lassign $chain clock members
     for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match $::env(SCAN_CHAIN_END_EXCLUDE) [[lindex $members $index] getName]]} break
+        if {[may_end [lindex $members $index]]} break
     }
     if {$index < 0} {
-        error "scan: chain $port holds only synchronizer first stages"
+        lappend lacking $port
+        continue
     }
     set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     dict set chains $port [list $clock $members]
+}
+
+# a chain of datapath flops alone (the clip unit's) takes the nearest such flop of another chain on its clock
+foreach port $lacking {
+    lassign [dict get $chains $port] clock members
+    lassign [[lindex $members end] getLocation] end_x end_y
+    set best ""
+    dict for {donor chain} $chains {
+        lassign $chain donor_clock donor_members
+        if {$donor_clock ne $clock || $donor in $lacking} continue
+        foreach inst [lrange $donor_members 0 end-1] {
+            if {![may_end $inst]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $donor $inst]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan: no flop with a reset can end chain $port"
+    }
+    lassign $best distance donor inst
+    lassign [dict get $chains $donor] donor_clock donor_members
+    set position [lsearch -exact $donor_members $inst]
+    dict set chains $donor [list $donor_clock [lreplace $donor_members $position $position]]
+    dict set chains $port [list $clock [concat $members [list $inst]]]
 }
 
 # the output net of a flop, made if the pin is open
