@@ -54,20 +54,25 @@ First review
      - medium
      - Leaves near ``ring_config``, ``config_sync`` and ``clip_unit`` carry
        at most seven sinks.
-     - clock-tree report (later pass)
+     - ``make clock-report``: every leaf at those units has one to four
+       free places
    * - B1
      - The macros leave too little length for the pin column, gaps and
        halos, and halos counted as usable area understate utilization.
      - high
      - Utilization over the area cells can use, outline about 3.84 x
        1.10 mm, output buffers may turn back to back.
-     - floorplan check in CI, early sign-off
+     - floorplan check and early sign-off in CI; an 80 um gap before
+       column 5 was added after the first global route overflowed there
    * - B2
      - A clock trunk fed from the west end gives 1.7 ns between the coder and
        converter registers.
      - high
-     - Trunk to the middle of the strip and a balanced spine.
-     - port-register skew at sign-off (later pass)
+     - Trunk to the middle of the strip and a balanced spine. As built,
+       the tree builder's own tree from the west port runs about 1.1 mm
+       east before branching and gave earlier and tighter arrivals than a
+       trunk fixed to column 3, so it was kept.
+     - sign-off port-register skew: 0.141 ns against 0.5 ns
    * - B3
      - Selecting g/8 for the floor widens the multipliers beyond the ECO's
        size.
