@@ -23,9 +23,10 @@ def block_straps(def_path):
         name = re.match(r"\s*- (\S+)", line)
         if name:
             net = name.group(1)
-        stripe = re.search(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( \d+ \d+ \)", line)
+        stripe = re.search(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( \d+ (\d+) \)", line)
         if stripe and net in straps:
-            straps[net].add(int(stripe.group(1)) / 1000.0)
+            x, bottom, top = (int(value) / 1000.0 for value in stripe.groups())
+            straps[net].add((x, min(bottom, top), max(bottom, top)))
     return straps
 
 
@@ -36,7 +37,8 @@ def main():
     for net, rows in CHIP_STRAPS.items():
         if not straps[net]:
             sys.exit("no TopMetal1 straps found for %s" % net)
-        points = ["[\"TopMetal1\", %.2f, %.2f]" % (x, y) for y in rows for x in sorted(straps[net])]
+        points = ["[\"TopMetal1\", %.2f, %.2f]" % (x, y)
+                  for y in rows for x, bottom, top in sorted(straps[net]) if bottom <= y <= top]
         print("sources.%s = [%s]" % (net, ", ".join(points)))
 
 
