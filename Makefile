@@ -202,8 +202,9 @@ early: $(BUILD)/4_place.odb
 
 # every stage from the sources, then the sign-off of both modes as signoff/$(DESIGN_NAME).toml configures them
 # the sign-off command, then the project's own checks; the command's verdict is kept for the exit status
+# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES)
-	signoff run signoff/$(DESIGN_NAME).toml; echo $$? > $(BUILD)/signoff_status
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_status
 	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare CLOCK_REPORT_STAGE=8_route
 	exit $$(cat $(BUILD)/signoff_status)
 
