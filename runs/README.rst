@@ -12,6 +12,7 @@ Run                      Stage reached      WNS (worst setup)   TNS    Hold     
 ``clock_tree``           clock tree         0 (+1.156)          0      +0.100    not run               not run       864,159
 ``column_gap``           global route       0 (+1.288)          0      +0.101    1,288 tracks, then 0  0 (trial)     868,024
 ``first_gds``            GDS                0 (+1.439)          0      +0.074    0                     0             861,704
+``first_signoff``        sign-off           0 (+1.439)          0      +0.074    0                     0             861,704
 =======================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
