@@ -34,7 +34,7 @@ export OUTLINE_FILE ?= $(or $(wildcard flow/$(DESIGN_NAME).outline.tcl),$(BUILD)
 OPENROAD = openroad -no_init -no_splash -exit
 GDS_MERGE = klayout -zz -r
 
-.PHONY: ci all synth synth-counts outline floorplan pdn place scan cts groute route final views clock-report signoff picture early eqcheck floorplan-check clean FORCE
+.PHONY: ci all synth synth-counts outline floorplan pdn place scan cts groute route final views clock-report signoff picture early equivalence floorplan-check clean FORCE
 all: place
 
 # landing checks, as CI runs them
@@ -209,8 +209,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
 	exit $$(cat $(BUILD)/signoff_status)
 
 # the placed netlist against the RTL
-eqcheck: $(BUILD)/4_place.odb
-	$(call equivalence,$(BUILD)/eqcheck,$(BUILD)/4_place.v,$(BUILD)/synth/hints)
+equivalence: $(BUILD)/4_place.odb
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/4_place.v,$(BUILD)/synth/hints)
 
 clean:
 	rm -rf $(BUILD)

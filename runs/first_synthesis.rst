@@ -7,7 +7,7 @@ come from these commands, on a clean build::
 
     make synth              # flat netlist, build/lagan_mod/synth/lagan_mod.v
     make synth-counts       # the same RTL with the units kept as modules, for the table
-    make place floorplan-check eqcheck early
+    make place floorplan-check equivalence early
 
 Cells by unit
 -------------
@@ -61,7 +61,7 @@ worst slack, crossings (path delay)      +2.397 ns
 worst slack, recovery (asynchronous)     +1.073 ns
 WNS / TNS                                0 / 0 ns
 ``check_setup``                          clean
-equivalence (``make eqcheck``)           equivalent
+equivalence (``make equivalence``)      equivalent
 =======================================  ==========================
 
 Timing is at the slow corner with placement parasitics after electrical repair, ideal clocks, 5% derates and

@@ -37,7 +37,7 @@ step function signoff_verdict build/ci/function.log signoff/lagan_mod.toml --onl
 step place make place
 step floorplan make floorplan-check
 step early signoff_verdict build/ci/early.log signoff/lagan_mod.toml --early build/lagan_mod/4_place.def
-step eqcheck make eqcheck
+step equivalence make equivalence
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -20,7 +20,7 @@ verilator --binary --timing -j 2 --top-module front_tb --Mdir "$out/obj" -o fron
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   +define+FUNCTIONAL "${sources[@]}" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
-# simulator, case, seed, bench options; Verilator starts from random values, Poppy from unknown ones
+# simulator, case, seed, bench options; Verilator starts from random values, the four-state simulator from unknown ones
 runs=(
   "verilator modes 1 +release_delay=40"
   "verilator modes 2 +release_delay=3000 +coder_waits"
@@ -29,9 +29,11 @@ runs=(
   "verilator errors 5 +release_delay=100"
   "verilator errors 6 +release_delay=4000 +coder_waits"
   "verilator reset 7 +release_delay=50"
-  "poppy errors 8 +release_delay=500 +coder_waits"
-  "poppy change 9 +release_delay=100"
+  "four-state errors 8 +release_delay=500 +coder_waits"
+  "four-state change 9 +release_delay=100"
 )
+
+{ echo "+define+FUNCTIONAL"; printf '%s\n' "${sources[@]}"; } > "$out/files.f"
 
 failed=0
 passed=0
@@ -43,7 +45,7 @@ for run in "${runs[@]}"; do
   if [ "$simulator" = verilator ]; then
     command=("$out/obj/front_tb" +verilator+rand+reset+2 +verilator+seed+"$seed")
   else
-    command=(poppy sim +define+FUNCTIONAL --top front_tb "${sources[@]}")
+    command=(sh tools/simulate.sh "$out/files.f" front_tb)
   fi
   # shellcheck disable=SC2086
   if "${command[@]}" +stimulus="$stimulus" +log="$log" +seed="$seed" $options > "$out/$case-$seed.sim" 2>&1 \
