@@ -13,6 +13,7 @@ Run                      Stage reached      WNS (worst setup)   TNS    Hold     
 ``column_gap``           global route       0 (+1.288)          0      +0.101    1,288 tracks, then 0  0 (trial)     868,024
 ``first_gds``            GDS                0 (+1.439)          0      +0.074    0                     0             861,704
 ``first_signoff``        sign-off           0 (+1.439)          0      +0.074    0                     0             861,704
+``signoff_pass``         sign-off           0 (+1.457)          0      +0.071    0                     0             866,389
 =======================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
@@ -20,3 +21,6 @@ scan swap without the buffers of synthesis. ``clock_tree`` and ``column_gap`` ra
 before column 5, ``column_gap`` with the layer adjustments of the first global route (1,288 tracks of overflow)
 and then without them (none). The DRC count of ``column_gap`` is the router's in a trial route, and that of ``first_gds`` is sign-off's
 (the kit's deck and the router's checker).
+
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
+sign-off's ``record`` check compares later runs with it.
