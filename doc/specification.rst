@@ -798,10 +798,13 @@ Departures from DRM30
 ---------------------
 
 The pilot phases, the time reference positions and the FAC positions above are
-rules of this specification. ETSI ES 201 980 gives them as tables, which were
-not available when this specification was written, so those tables have not
-been checked against it. The carrier ranges, the gain reference pattern, the
-frequency reference carriers, the symbol counts and the long interleaving
-follow the standard as recalled. The rules stand in one unit (the carrier map
-in ``symbol_assembler`` and ``model/tables.py``), so the standard's tables can
-replace them without touching the rest of the design.
+rules of this specification. The DRM system specification (Digital Radio
+Mondiale, System Specification, in its clauses on the transmission frame and
+on cell interleaving) gives them as tables, which were not at hand when this
+specification was written, so they have not been checked against it. The
+carrier ranges, the gain reference pattern, the frequency reference carriers,
+the symbol counts and the long interleaving were written from the standard's
+structure as known to the team, and were not checked against its text either.
+The rules stand in one unit (the carrier map in ``symbol_assembler`` and
+``model/tables.py``), so the standard's tables can replace them without
+touching the rest of the design.
