@@ -1,7 +1,7 @@
 set out $::env(SYNTH_DIR)
 set_thread_count $::env(THREADS)
 
-read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES)
+read_liberty -dont_use $::env(SYNTH_DONT_USE_CELLS) {*}$::env(LIB_FILES)
 unset_dont_use $::env(CLOCK_GATE_CELL)
 read_lef {*}$::env(LEF_FILES)
 
