@@ -34,7 +34,7 @@ export OUTLINE_FILE ?= $(or $(wildcard flow/$(DESIGN_NAME).outline.tcl),$(BUILD)
 OPENROAD = openroad -no_init -no_splash -exit
 GDS_MERGE = klayout -zz -r
 
-.PHONY: ci all synth synth-counts outline floorplan pdn place scan cts groute route final views clock-report signoff picture early equivalence floorplan-check clean FORCE
+.PHONY: ci all synth synth-counts outline floorplan pdn place scan cts groute route final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
 all: place
 
 # landing checks, as CI runs them
@@ -69,7 +69,7 @@ endef
 
 # synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(DESIGN_JSON),DESIGN_NAME RTL_FILES RTL_INCLUDES RESET_PORTS TWIDDLE_WIDTH LIB_FILES LEF_FILES DONT_USE_CELLS CLOCK_GATE_CELL)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(DESIGN_JSON),DESIGN_NAME RTL_FILES RTL_INCLUDES RESET_PORTS TWIDDLE_WIDTH LIB_FILES LEF_FILES SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
@@ -181,6 +181,13 @@ clock-report: $(BUILD)/$(CLOCK_REPORT_STAGE).odb
 	    SDC_FILE=flow/$(DESIGN_NAME).func.sdc CLOCK_REPORT_FILE=$(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt \
 	    $(call layout_step,scripts/clock_report.tcl,$(CLOCK_REPORT_STAGE)_clock)
 	cat $(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt
+
+# routing usage by layer in the clip unit's tiles of the final layout
+REGION_UNIT ?= u_clip_unit
+region-usage: $(FINAL)/$(DESIGN_NAME).odb
+	INPUT_DB=$< REGION_UNIT=$(REGION_UNIT) REGION_TILE_UM=36 REGION_LAYERS="Metal2 Metal3 Metal4 Metal5" \
+	    REGION_REPORT=$(REPORTS)/region_usage.rpt $(call layout_step,scripts/region_usage.tcl,region_usage)
+	cat $(REPORTS)/region_usage.rpt
 
 # picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/4_place.odb flow/picture.tcl

@@ -26,8 +26,12 @@ export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # synthesis
-# latches and scan flops stay out of the netlist, so every flop has a scan twin for the swap after the floorplan
-export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
+# latches, delay cells and scan flops stay out of the netlist, so every flop has a scan twin for the swap
+# after the floorplan
+export SYNTH_DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
+# the layout stages keep out the latches by name, so hold repair can use the delay cells sg13g2_dlygate4sd*
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+                        sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
