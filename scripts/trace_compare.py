@@ -17,6 +17,8 @@ parser.add_argument("--case", default="workload", help="stimulus case under test
 parser.add_argument("--ready-pattern", default="deb7", help="iq_ready for clk cycle n is bit n mod 16 of this hex value")
 parser.add_argument("--twiddle-width", default=os.environ.get("TWIDDLE_WIDTH"), help="TWIDDLE_WIDTH of both designs")
 parser.add_argument("--work", default="build/trace", help="build folder")
+parser.add_argument("--design", default="design.json", help="design.json of the design compared with the baseline")
+parser.add_argument("--ring-set", type=int, help="chain bit to set in the case's register set")
 arguments = parser.parse_args()
 
 
@@ -50,7 +52,7 @@ for name, text in sources.items():
     baseline_files.append(str(path))
 
 # one harness over both designs and the shared models
-design = json.load(open("design.json"))
+design = json.load(open(arguments.design))
 models = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 macro_files = [str(models / f"{macro}.v") for macro in design["macros"]]
 macro_files.append(str(models / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
@@ -79,9 +81,12 @@ cell_total = sum(1 for _ in open(f"tests/cases/{arguments.case}/cells.txt"))
 plusargs = [f"+case=tests/cases/{arguments.case}", f"+cells={cell_total}", f"+first_cell={first_cell}",
             f"+first_delay={first_delay}", f"+strobes={case['segment.0.strobes'][0]}",
             f"+spacing={case['strobe_spacing'][0]}", f"+ready_pattern={arguments.ready_pattern}"]
+if arguments.ring_set is not None:
+    plusargs.append(f"+ring_set={arguments.ring_set}")
 
 state = git("describe", "--always", "--dirty").strip()
-print(f"baseline {commit[:12]}, working tree {state}, case {arguments.case}, iq_ready pattern {arguments.ready_pattern}")
+print(f"baseline {commit[:12]}, working tree {state} ({arguments.design}), case {arguments.case}, "
+      f"iq_ready pattern {arguments.ready_pattern}" + (f", chain bit {arguments.ring_set} set" if arguments.ring_set is not None else ""))
 start = time.time()
 run = subprocess.run([str(work / "obj" / "trace_harness"), *plusargs], capture_output=True, text=True)
 (work / "run.log").write_text(run.stdout + run.stderr)

@@ -91,6 +91,7 @@ module trace_harness #(
   int     strobe_total = 3;
   int     spacing = 1416667;
   int     drain_cycles = 40000;
+  int     ring_set = -1;
   logic [15:0] ready_pattern = 16'hdeb7;
 
   logic [11:0]            cell_memory [CELL_CAPACITY];
@@ -216,6 +217,10 @@ module trace_harness #(
     void'($value$plusargs("ready_pattern=%h", ready_pattern));
     $readmemh({case_path, "/cells.txt"}, cell_memory);
     $readmemh({case_path, "/ring.txt"}, ring_memory);
+    // a chain bit that the case leaves clear, set to show a difference
+    if ($value$plusargs("ring_set=%d", ring_set)) begin
+      ring_memory[0][ring_set] = 1'b1;
+    end
     $display("TWIDDLE_WIDTH %0d in both designs", TWIDDLE_WIDTH);
 
     // both resets, the set written while the core is held
