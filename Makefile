@@ -207,13 +207,19 @@ early: $(BUILD)/4_place.odb
 	test -f signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
 
-# every stage from the sources, then the sign-off of both modes as signoff/$(DESIGN_NAME).toml configures them
-# the sign-off command, then the project's own checks; the command's verdict is kept for the exit status
+# every stage from the sources, then the sign-off of both revisions, each in both modes, side by side, and then the
+# project's own checks on each; the command's verdicts are kept for the exit status
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
-signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES)
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_status
+signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES) \
+         eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views
+	{ signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff_status; } & \
+	sleep 60; signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1; \
+	    echo $$? > $(ECO_BUILD)/signoff_status; wait
+	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log
 	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare CLOCK_REPORT_STAGE=8_route
-	exit $$(cat $(BUILD)/signoff_status)
+	$(MAKE) eco-checks
+	exit $$(( $$(cat $(BUILD)/signoff_status) | $$(cat $(ECO_BUILD)/signoff_status) ))
 
 # the placed netlist against the RTL
 equivalence: $(BUILD)/4_place.odb
@@ -235,3 +241,84 @@ reset-check: $(SYNTH_NETLIST)
 
 scan-shift: $(FINAL)/$(DESIGN_NAME).odb
 	scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)
+
+# the ECO revision: the patched sources in a copy under build/, the netlist edits on the base's final database
+ECO_SOURCE = build/eco
+ECO_BUILD = $(BUILD)_eco
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/unit.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_ONLY = -o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_SYNTH_NETLIST)
+
+.PHONY: eco-source eco eco-views eco-checks eco-equivalence eco-unit
+eco-source: $(ECO_STAMPS)/source
+eco: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds
+
+$(ECO_STAMPS)/source: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@{ sha256sum $(ECO_PATCHES) design.json eco/design.json scripts/eco_design.py $$(find rtl tb tests/unit -type f | sort) \
+	    | cut -c1-64; } > $@.new
+	@if cmp -s $@.new $@ && [ -d $(ECO_SOURCE)/rtl ]; then rm $@.new; else \
+	    rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/unit $(ECO_SOURCE)/tests/ && \
+	    ln -s $(CURDIR)/model $(ECO_SOURCE)/model && ln -s $(CURDIR)/tests/cases $(ECO_SOURCE)/tests/cases && \
+	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+	    python3 scripts/eco_design.py design.json eco/design.json $(ECO_SOURCE) > $(ECO_SOURCE)/design.json && \
+	    mv $@.new $@ && echo "eco source: patched"; fi
+
+$(ECO_STAMPS)/synth: $(ECO_STAMPS)/source FORCE
+	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES),DESIGN_NAME RESET_PORTS TWIDDLE_WIDTH LIB_FILES LEF_FILES SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL)
+
+$(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth
+	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -40 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+
+# the edits: new registers with their cones, the clip unit's selection, clock leaves and scan places
+$(ECO_STAMPS)/edits: $(ECO_SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).def $(SCAN_CHAIN_FILE) scripts/eco_patch.py,SLOW_LIB_FILES)
+
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_STAMPS)/edits
+	mkdir -p $(ECO_BUILD)/reports
+	python3 scripts/eco_patch.py --base-synth $(SYNTH_NETLIST) --eco-synth $(ECO_SYNTH_NETLIST) \
+	    --base-final $(FINAL)/$(DESIGN_NAME).v --base-def $(FINAL)/$(DESIGN_NAME).def --chains $(SCAN_CHAIN_FILE) \
+	    --liberty $(SLOW_LIB_FILES) --tcl $@ --chains-out $(ECO_BUILD)/scan_chains.txt --report $(ECO_BUILD)/reports/eco_patch.rpt
+
+$(ECO_STAMPS)/eco: $(ECO_BUILD)/eco_edits.tcl FORCE
+	$(call stamp,$(ECO_BUILD)/eco_edits.tcl $(FINAL)/$(DESIGN_NAME).odb flow/eco.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GLOBAL_ROUTE_ARGS ANTENNA_DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_STAMPS)/eco
+	mkdir -p $(ECO_FINAL) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	INPUT_DB=$(FINAL)/$(DESIGN_NAME).odb ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl REPORT_DIR=$(ECO_BUILD)/reports \
+	    OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) $(PNR) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
+	    || { tail -40 $(ECO_BUILD)/logs/eco.log; exit 1; }
+
+$(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/gds.py
+	INPUT_DEF=$(ECO_FINAL)/$(DESIGN_NAME).def OUTPUT_GDS=$@ $(GDS_MERGE) flow/gds.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+# hand-off views and the project's own checks, by the base's rules on the ECO's folder
+eco-views: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds
+	$(MAKE) $(ECO_ONLY) BUILD=$(ECO_BUILD) views $(ECO_BUILD)/final.png
+
+eco-checks: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_SYNTH_NETLIST)
+	scripts/scan_shift.sh $(ECO_FINAL)/$(DESIGN_NAME).v $(ECO_BUILD)/scan_chains.txt
+	scripts/reset_check.sh rtl $(ECO_RTL_FILES)
+	scripts/reset_check.sh netlist $(ECO_FINAL)/$(DESIGN_NAME).v
+	$(MAKE) floorplan-check CHECK_DEF=$(ECO_FINAL)/$(DESIGN_NAME).def
+	$(MAKE) $(ECO_ONLY) BUILD=$(ECO_BUILD) clock-report CLOCK_REPORT_STAGE=final/$(DESIGN_NAME)
+	scripts/eco_frozen.py $(FINAL)/$(DESIGN_NAME).def $(ECO_FINAL)/$(DESIGN_NAME).def
+	scripts/trace_compare.py --design $(ECO_SOURCE)/design.json --work build/trace_eco
+
+# the patched clip unit against the model, in both revisions
+eco-unit: eco-source
+	$(ECO_SOURCE)/tests/unit/clip_run.sh
+	$(ECO_SOURCE)/tests/unit/clip_run.sh eco
+
+# the ECO netlist against the patched RTL
+eco-equivalence: $(ECO_FINAL)/$(DESIGN_NAME).odb
+	$(MAKE) RTL_FILES="$(ECO_RTL_FILES)" BUILD=$(ECO_BUILD) $(ECO_ONLY) eco-equivalence-run
+
+eco-equivalence-run:
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/final/$(DESIGN_NAME).v,$(BUILD)/synth/hints)
