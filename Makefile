@@ -175,8 +175,9 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(FINAL)/$(DESIGN_
 
 # insertion delay, skew, port registers and free leaf places of a stage after the tree
 CLOCK_REPORT_STAGE ?= 6_cts
+CLOCK_REPORT_DB ?= $(BUILD)/$(CLOCK_REPORT_STAGE).odb
 clock_parasitics = $(if $(filter 6_cts,$(1)),placement,$(if $(filter 7_groute,$(1)),global_routing,extracted))
-clock-report: $(BUILD)/$(CLOCK_REPORT_STAGE).odb
+clock-report: $(CLOCK_REPORT_DB)
 	INPUT_DB=$< CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_PARASITICS=$(call clock_parasitics,$(CLOCK_REPORT_STAGE)) \
 	    SDC_FILE=flow/$(DESIGN_NAME).func.sdc CLOCK_REPORT_FILE=$(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt \
 	    $(call layout_step,scripts/clock_report.tcl,$(CLOCK_REPORT_STAGE)_clock)
@@ -218,7 +219,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
 	    echo $$? > $(ECO_BUILD)/signoff_status; wait
 	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log
 	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare CLOCK_REPORT_STAGE=8_route
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-paths
 	exit $$(( $$(cat $(BUILD)/signoff_status) | $$(cat $(ECO_BUILD)/signoff_status) ))
 
 # the placed netlist against the RTL
@@ -252,7 +253,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_ONLY = -o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_SYNTH_NETLIST)
 
-.PHONY: eco-source eco eco-views eco-checks eco-equivalence eco-unit
+.PHONY: eco-source eco eco-views eco-checks eco-equivalence eco-unit eco-paths
 eco-source: $(ECO_STAMPS)/source
 eco: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds
 
@@ -307,9 +308,20 @@ eco-checks: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_SYNTH_NETLIST)
 	scripts/reset_check.sh rtl $(ECO_RTL_FILES)
 	scripts/reset_check.sh netlist $(ECO_FINAL)/$(DESIGN_NAME).v
 	$(MAKE) floorplan-check CHECK_DEF=$(ECO_FINAL)/$(DESIGN_NAME).def
-	$(MAKE) $(ECO_ONLY) BUILD=$(ECO_BUILD) clock-report CLOCK_REPORT_STAGE=final/$(DESIGN_NAME)
+	$(MAKE) $(ECO_ONLY) BUILD=$(ECO_BUILD) clock-report CLOCK_REPORT_STAGE=eco CLOCK_REPORT_DB=$(ECO_FINAL)/$(DESIGN_NAME).odb
 	scripts/eco_frozen.py $(FINAL)/$(DESIGN_NAME).def $(ECO_FINAL)/$(DESIGN_NAME).def
 	scripts/trace_compare.py --design $(ECO_SOURCE)/design.json --work build/trace_eco
+
+# slack of the clip unit's selection in both revisions and of the paths through the ECO's cells, on the layouts and
+# parasitics of the last sign-off runs
+SIGNOFF_OUT = build/signoff
+eco-paths:
+	for run in "$(DESIGN_NAME) slow_1p08V_125C max" "$(DESIGN_NAME)_eco slow_1p08V_125C max" \
+	           "$(DESIGN_NAME)_eco fast_1p32V_m40C min"; do set -- $$run; \
+	    SIGNOFF_DIR=$(SIGNOFF_OUT)/$$1 PATH_CORNER=$$2 PATH_SIDE=$$3 PATH_SDC=flow/$(DESIGN_NAME).func.sdc \
+	        PATH_REPORT=$(ECO_BUILD)/reports/paths_$$1_$$3.rpt $(OPENROAD) scripts/touched_paths.tcl \
+	        > $(ECO_BUILD)/logs/paths_$$1_$$3.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/paths_$$1_$$3.log; exit 1; }; \
+	    cat $(ECO_BUILD)/reports/paths_$$1_$$3.rpt; done
 
 # the patched clip unit against the model, in both revisions
 eco-unit: eco-source

@@ -29,7 +29,7 @@ proc eco_port_net {port} {
 }
 
 proc eco_new_inst {name master x y} {
-    set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] [eco_escaped $name]]
     if {$inst eq "NULL"} { error "eco: cannot add $name ($master)" }
     set dbu [$::eco_block getDbUnitsPerMicron]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -37,9 +37,13 @@ proc eco_new_inst {name master x y} {
     lappend ::eco_cells $inst
 }
 
-# new nets take the base's form of a name with an index, brackets escaped
+# new names take the base's form of a name with an index, brackets escaped
+proc eco_escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_new_net {name} {
-    set net [odb::dbNet_create $::eco_block [string map {[ \\[ ] \\]} $name]]
+    set net [odb::dbNet_create $::eco_block [eco_escaped $name]]
     if {$net eq "NULL"} { error "eco: cannot add net $name" }
     eco_touch $net
     return $net

@@ -38,6 +38,8 @@ step place make place
 step floorplan make floorplan-check
 step early signoff_verdict build/ci/early.log signoff/lagan_mod.toml --early build/lagan_mod/4_place.def
 step equivalence make equivalence
+step eco-source make eco-source
+step eco-function signoff_verdict build/ci/eco_function.log signoff/lagan_mod_eco.toml --only "${SIGNOFF_ECO_FUNCTION:-lock,design,bench}"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -11,6 +11,7 @@ import argparse
 import math
 import random
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -707,6 +708,13 @@ def main():
     arguments = parser.parse_args()
 
     patch = Patch(arguments)
+    try:
+        build(patch, arguments)
+    finally:
+        shutil.rmtree(patch.work, ignore_errors=True)
+
+
+def build(patch, arguments):
     for register in patch.new_registers:
         patch.add_register(register)
     for lane in (0, 1):
