@@ -13,7 +13,7 @@ proc eco_inst {name} {
 }
 
 proc eco_touch {net} {
-    if {$net ne "NULL"} { dict set ::eco_touched [$net getName] $net }
+    if {$net ne "NULL"} { dict set ::eco_touched [$net getName] 1 }
 }
 
 proc eco_net_of {instance pin} {
@@ -34,7 +34,7 @@ proc eco_new_inst {name master x y} {
     set dbu [$::eco_block getDbUnitsPerMicron]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    lappend ::eco_cells $inst
+    lappend ::eco_cells [$inst getName]
 }
 
 # new names take the base's form of a name with an index, brackets escaped
@@ -73,7 +73,7 @@ proc eco_clear_macros {} {
         lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
-    foreach inst $::eco_cells {
+    foreach inst [eco_added] {
         lassign [$inst getLocation] x y
         foreach box $boxes {
             lassign $box left bottom right top
@@ -94,7 +94,7 @@ proc eco_clear_macros {} {
 proc eco_legalize {} {
     set held {}
     set added [dict create]
-    foreach inst $::eco_cells { dict set added [$inst getName] 1 }
+    foreach name $::eco_cells { dict set added $name 1 }
     foreach inst [$::eco_block getInsts] {
         if {[dict exists $added [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} { continue }
         $inst setPlacementStatus LOCKED
@@ -108,9 +108,27 @@ proc eco_legalize {} {
 proc eco_collect {before} {
     foreach inst [$::eco_block getInsts] {
         if {![dict exists $before [$inst getName]]} {
-            lappend ::eco_cells $inst
+            lappend ::eco_cells [$inst getName]
             foreach iterm [$inst getITerms] { eco_touch [$iterm getNet] }
         }
+    }
+}
+
+# the change's cells that are still there, since a repair may take one out again
+proc eco_added {} {
+    set found {}
+    foreach name $::eco_cells {
+        set inst [$::eco_block findInst $name]
+        if {$inst ne "NULL"} { lappend found $inst }
+    }
+    return $found
+}
+
+# the changed nets lose their wires and are routed again
+proc eco_unwire {} {
+    foreach name [dict keys $::eco_touched] {
+        set net [$::eco_block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
 
@@ -131,7 +149,7 @@ eco_legalize
 # slew, load and fanout on the changed nets; the base's other nets and all its cells are not touched
 proc eco_hold_base {hold} {
     set added [dict create]
-    foreach inst $::eco_cells { dict set added [$inst getName] 1 }
+    foreach name $::eco_cells { dict set added $name 1 }
     foreach inst [$::eco_block getInsts] {
         $inst setDoNotTouch [expr {$hold && ![dict exists $added [$inst getName]]}]
     }
@@ -149,9 +167,7 @@ global_connect
 eco_legalize
 
 # the changed nets lose their wires and are routed again
-dict for {name net} $::eco_touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+eco_unwire
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # setup and hold on the changed paths
@@ -164,9 +180,7 @@ eco_collect $before
 eco_hold_base 0
 global_connect
 eco_legalize
-dict for {name net} $::eco_touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+eco_unwire
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 set before [eco_names]
 repair_antennas $::env(ANTENNA_DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
@@ -182,7 +196,7 @@ global_connect
 check_placement -verbose
 
 set report [open $::env(REPORT_DIR)/eco_cells.rpt w]
-foreach inst $::eco_cells {
+foreach inst [eco_added] {
     set box [$inst getBBox]
     puts $report [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]

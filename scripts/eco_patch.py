@@ -150,6 +150,7 @@ class Patch:
         self.random = {}
         self.work = tempfile.mkdtemp(prefix="eco_patch_")
         self.proofs = defaultdict(int)
+        self.tie_nets = set()
         self.check_rng = random.Random(2)
         self.check_random = {}
         self.check_eco = {}
@@ -393,10 +394,15 @@ class Patch:
             elif BUFFER.match(cell):
                 result = self.map_net(pins["A"])
             elif cell in TIE:
-                ties = [n for n, (i, p) in self.base.driver.items() if self.base.instances[i][0] == cell]
-                if not ties:
-                    sys.exit(f"eco_patch: the base has no {cell}")
-                result = ("signal", ties[0])
+                # every constant gets a tie cell of its own beside its load, since the base's tie nets run far
+                self.count += 1
+                name = self.new_cell(f"eco_{self.count}", cell)
+                output = self.new_net()
+                self.cells[name]["pins"][TIE[cell]] = ("new", output)
+                self.cells[name]["output"] = output
+                self.nets[output]["driver"] = (name, TIE[cell])
+                self.tie_nets.add(output)
+                return ("new", output)
             else:
                 match, inverted = self.matched(net)
                 if match and not inverted:
@@ -412,7 +418,8 @@ class Patch:
                     result = ("new", output)
                 else:
                     result = ("new", self.copy_gate(instance))
-        self.memo[net] = result
+        if result[1] not in self.tie_nets:
+            self.memo[net] = result
         return result
 
     def new_net(self, name=None):
