@@ -2,11 +2,33 @@ Lagan-MOD integration notes
 ===========================
 
 ``lagan_mod`` is a hard block for the exciter chip, placed between the coder
-block to the north and the converter block to the south. It is delivered as
-GDS, LEF, Liberty for the slow, typical and fast corners, a Verilog netlist,
-SPEF and SDC, built by ``make views`` into ``build/lagan_mod/views``. Both
-revisions (base and ECO) share the outline, the pins, the SRAMs, the clock
-tree and the power grid.
+block to the north and the converter block to the south. It is delivered in
+two revisions, each as GDS, LEF, Liberty for the slow, typical and fast
+corners, a Verilog netlist, SPEF by corner and SDC by mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Built by
+     - Views
+   * - base
+     - ``make views``
+     - ``build/lagan_mod/views``
+   * - ECO (minimum-envelope clamp)
+     - ``make eco-views``
+     - ``build/lagan_mod_eco/views``
+
+The ECO revision is the base's routed layout with the clamp added by a
+metal and placement change of a few hundred cells. Both revisions share the
+outline, the pins, the SRAMs and their places, the clock tree's buffers and
+the power grid, and their LEF views give the same size and the same 76 pin
+shapes. Their GDS, netlists and SPEF differ inside the block. Their Liberty
+views are written from each revision's own layout and parasitics, and the
+SDC views name a reference register for the port budgets that is chosen in
+each layout. Either revision drops into the same place in the chip. The
+interface description gives the one functional difference, CONTROL bit 11
+(``floor_enable``).
 
 Outline and pins
 ----------------

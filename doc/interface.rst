@@ -245,7 +245,8 @@ sent to the core when its reset ends.
      - write
      - 0
    * - 43
-     - floor_enable (no function in the base revision)
+     - floor_enable: minimum-envelope clamp in the ECO revision; no function
+       in the base revision
      - write
      - 0
    * - 47:44
@@ -299,6 +300,35 @@ except the refused updates, which a ring reset clears. The read-only fields
 show the core's values at the previous accepted update, because they are
 captured when the core acknowledges a set. Writes to read-only fields are
 ignored.
+
+Revisions
+---------
+
+Two revisions of the block exist. They have the same ports, pins, timing
+budgets, register map and reset values, and the ring reads back the same
+chain in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Netlist and views
+     - CONTROL bit 11 (chain bit 43, ``floor_enable``)
+   * - base
+     - ``build/lagan_mod/views``
+     - a shift flop of the chain with no function; the value written is
+       read back and ignored
+   * - ECO
+     - ``build/lagan_mod_eco/views``
+     - enables the minimum-envelope clamp of the clip unit (specification,
+       clip unit); it crosses to the core with the rest of the set and
+       applies with the super frame, like the threshold
+
+With ``floor_enable`` clear the ECO revision gives the base revision's output
+in every cycle, so a host that leaves the bit at its reset value of 0 sees
+no difference between them. With the bit set, samples whose power is below
+1/64 of T^2 (but not zero) leave the clip unit raised to magnitude T/8, and
+the output differs from the base revision's.
 
 Resets
 ------
