@@ -45,3 +45,18 @@ not committed.
    * - new tests for surviving mutants
      - scratch copies of the RTL carrying mutants 94, 104 and 108
      - ``abnormal``, ``framing`` and ``superframe`` fail on them
+   * - ECO frozen check (``scripts/eco_frozen.py``, in ``make eco-checks``)
+     - the base's final DEF with the interleaver's SRAM moved by 0.48 um and
+       one Metal5 supply shape taken out, against the unchanged DEF
+     - the SRAM's place and ``1 supply shapes lost`` reported, ECO FROZEN
+       FAIL
+   * - trace comparison of the ECO revision (``--design
+       build/eco/design.json``)
+     - the patched copy with ``floor_enable`` set in the workload's register
+       set (``--ring-set 43``)
+     - ``difference at cycle 1439641 on iq_data``, TRACE FAIL
+   * - proofs of reused nets (``scripts/eco_patch.py``)
+     - a base net whose signature matched a patched net over 7,168 random
+       and biased patterns at two seeds
+     - ABC's ``cec`` found them different and the net was not reused (1 of
+       125 matches at commit acc49c8)

@@ -25,3 +25,28 @@ on every ``clk`` cycle.
        (not committed)
      - difference at cycle 1,439,641 on ``iq_data``
      - TRACE FAIL, as intended
+
+The stall loop was never restructured. Its paths to the banks' address and
+enable pins had 3.8 ns to spare at the first placement (first synthesis
+record), and the signed-off layouts meet setup with the RTL of this commit
+unchanged, so the RTL of the base revision is still the baseline's and
+``make trace-compare`` compares it with itself.
+
+The ECO revision is compared with the same baseline (``scripts/trace_compare.py
+--design build/eco/design.json``, in ``make eco-checks``). With
+``floor_enable`` clear, as in the workload's register set, its traces equal
+the baseline's; with chain bit 43 set (``--ring-set 43``) they differ from
+the first output sample on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit acc49c8)
+     - Compared
+     - Result
+   * - patched copy, ``floor_enable`` clear
+     - 2,897,985 cycles
+     - TRACE PASS
+   * - patched copy, ``floor_enable`` set
+     - difference at cycle 1,439,641 on ``iq_data``
+     - TRACE FAIL, as intended
