@@ -14,6 +14,9 @@ Run                      Stage reached      WNS (worst setup)   TNS    Hold     
 ``first_gds``            GDS                0 (+1.439)          0      +0.074    0                     0             861,704
 ``first_signoff``        sign-off           0 (+1.439)          0      +0.074    0                     0             861,704
 ``signoff_pass``         sign-off           0 (+1.457)          0      +0.071    0                     0             866,389
+``hold_cells``           sign-off timing    0 (+1.257)          0      +0.046    0                     not run       851,170
+``base_closure``         sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
+``eco``                  sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,820
 =======================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
@@ -21,6 +24,12 @@ scan swap without the buffers of synthesis. ``clock_tree`` and ``column_gap`` ra
 before column 5, ``column_gap`` with the layer adjustments of the first global route (1,288 tracks of overflow)
 and then without them (none). The DRC count of ``column_gap`` is the router's in a trial route, and that of ``first_gds`` is sign-off's
 (the kit's deck and the router's checker).
+
+``hold_cells`` is the base with hold repair free to use the delay cells, timed by sign-off's ``slack`` check alone,
+and ``base_closure`` its whole sign-off (commit 221883a). ``eco`` is the ECO revision on that base's final
+database, signed off at commit acc49c8 with everything passing but ``record``, which had no row for it yet; its
+area counts the 304 cells that the change added. ``runs/bench_time.rst`` records the testbench's run times and
+``runs/eco_bench.rst`` the ECO revision's own bench run.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.
