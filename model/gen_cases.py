@@ -1,23 +1,25 @@
 import argparse
 import os
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
 from .assembler import assemble
-from .clip import clip_noise
+from .clip import clip_noise, unit_phasor
 from .config import Config
+from .mapping import map_cell
 from .output import stream_lines, symbol_line, symbol_stream
 from .ring import chain_line
 from .symbol import process_symbol
-from .tables import (GUARD_LENGTH, SYMBOL_PERIOD, SYMBOLS_PER_FRAME, TRANSFORM_SIZE,
-                     carrier_map)
+from .tables import (CARRIERS, GUARD_LENGTH, SDC, SYMBOL_PERIOD, SYMBOLS_PER_FRAME,
+                     TRANSFORM_SIZE, carrier_map)
 from .twiddle import TWIDDLE_WIDTH, table_word, twiddle
 
 ITERATION_BUDGET = 54000
 SYMBOL_BUDGET = 32200
 FIRST_STROBE_DELAY = 20000
 SEGMENT_OVERHEAD = 2000
+SDC_INDEX = {map_cell(index, 16): index for index in range(16)}
 
 
 def shortest_spacing(iterations):
@@ -38,6 +40,7 @@ class Segment:
     updates: list = field(default_factory=list)
     prefix: list = field(default_factory=list)
     framing_errors: int = 0
+    zero_symbols: tuple = ()
 
 
 @dataclass
@@ -87,9 +90,57 @@ def assembler_symbol(segment, super_frame):
                for config, frames in segment.super_frames[:super_frame])
 
 
+def first_transform(values, config, width):
+    return process_symbol(values, replace(config, iterations=0), width=width)[0][0]
+
+
+def zero_smallest_sample(cells, config, symbol, width):
+    """change the SDC cells of a symbol in the first frame, two at a time, until the smallest
+    time sample that its first clip pass reads is zero"""
+    layout = carrier_map(config.mode, config.occupancy)
+    columns = np.flatnonzero(layout.classes[0, symbol] == SDC)
+    assert config.sdc_qam and len(columns), "the symbol has no 16-QAM SDC cells"
+    assembled = assemble(cells, [(0, 0, config)])[0][symbol]
+    values = assembled.values.copy()
+    samples = first_transform(values, assembled.config, width)
+    sample = int(np.argmin(samples[0] ** 2 + samples[1] ** 2))
+
+    # a move sets one carrier to another point; its effect on the sample is nearly linear
+    points = np.array([complex(*point) for point in SDC_INDEX])
+    rotation = np.exp(2j * np.pi * CARRIERS[columns] * sample / TRANSFORM_SIZE) / 16
+    owner = np.repeat(np.arange(len(columns)), len(points))
+    for _ in range(8):
+        if not samples[:, sample].any():
+            break
+        current = values[0, columns] + 1j * values[1, columns]
+        moves = ((points[None, :] - current[:, None]) * rotation[:, None]).ravel()
+        error = np.abs(complex(*samples[:, sample]) + moves[:, None] + moves[None, :])
+        error[owner[:, None] >= owner[None, :]] = np.inf
+        trials = []
+        for pair in np.argsort(error, axis=None)[:40]:
+            trial = values.copy()
+            for move in np.unravel_index(pair, error.shape):
+                column, point = divmod(int(move), len(points))
+                trial[:, columns[column]] = points[point].real, points[point].imag
+            result = first_transform(trial, assembled.config, width)
+            trials.append((int(np.abs(result[:, sample]).sum()), trial, result))
+            if trials[-1][0] == 0:
+                break
+        _, values, samples = min(trials, key=lambda item: item[0])
+    assert not samples[:, sample].any(), "no zero found for symbol %d" % symbol
+
+    for column in columns:
+        number = layout.cell[0, symbol][column]
+        data, first = cells[number]
+        cells[number] = ((data & 0xF0) | SDC_INDEX[tuple(int(v) for v in values[:, column])], first)
+
+
 def run_segment(segment, rng, revision, width):
     start = segment.super_frames[0][0]
     cells, loads, frame_ends = segment_cells(segment, rng)
+    assert not (segment.zero_symbols and segment.prefix), "zero samples need the super frame to start the segment"
+    for symbol in segment.zero_symbols:
+        zero_smallest_sample(cells, start, symbol, width)
     updates = [(0, 0, start)]
     active = start
     for cell, update in loads:
@@ -120,6 +171,28 @@ def spacing_changes(gaps):
     return pairs
 
 
+def clip_census(symbols, results):
+    """samples that the clip passes read, by where they lie against T and T / 8"""
+    counts = dict(inputs=0, clipped=0, floor=0, zero=0, below=0, above=0, headroom=0)
+    for symbol, result in zip(symbols, results):
+        threshold = symbol.config.threshold
+        for samples in result[:-1]:
+            unit_re, unit_im, power = unit_phasor(samples[0], samples[1])
+            floor = (power != 0) & (64 * power < threshold ** 2)
+            # within 3 of T / 8 in magnitude
+            near = (64 * power >= (threshold - 24) ** 2) & (64 * power <= (threshold + 24) ** 2)
+            counts["inputs"] += power.size
+            counts["clipped"] += np.count_nonzero(power > threshold ** 2)
+            counts["floor"] += np.count_nonzero(floor)
+            counts["zero"] += np.count_nonzero(power == 0)
+            counts["below"] += np.count_nonzero(near & floor)
+            counts["above"] += np.count_nonzero(near & ~floor)
+            # raised samples where T u + 2^17 no longer fits 31 bits
+            counts["headroom"] += np.count_nonzero(
+                floor & (threshold * np.maximum(unit_re, unit_im) >= (1 << 30) - (1 << 17)))
+    return counts
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -134,11 +207,13 @@ def build_case(spec, root, revision="base", width=TWIDDLE_WIDTH):
     partial = {}
     keys = []
     update_keys = []
+    census = []
     cycles = 0
     spacing = 0
 
     for number, segment in enumerate(spec.segments):
         cells, loads, frame_ends, symbols, results = run_segment(segment, rng, revision, width)
+        census.append(dict(clip_census(symbols, results), threshold=symbols[0].config.threshold))
         gaps = strobe_gaps(symbols, spec.spacing)
         spacing = max([spacing] + gaps)
         first_cell = len(cell_lines)
@@ -186,7 +261,8 @@ def build_case(spec, root, revision="base", width=TWIDDLE_WIDTH):
     for count, lines in partial.items():
         write_lines(os.path.join(directory, "iteration_%d.txt" % count), lines)
     return dict(name=spec.name, segments=len(spec.segments), cells=len(cell_lines),
-                symbols=len(symbol_lines), samples=len(expected), spacing=spacing, cycles=cycles)
+                symbols=len(symbol_lines), samples=len(expected), spacing=spacing, cycles=cycles,
+                census=census)
 
 
 def workload():
@@ -270,6 +346,22 @@ def reset():
 CASES = (workload, modes, superframe, framing, abnormal, reset)
 
 
+def floor():
+    # the clamp beside clipping, with a zero sample in each SDC symbol, then at full-scale T,
+    # where T u nearly fills 31 bits
+    clamp = Config(mode=0, occupancy=0, msc_qam=1, sdc_qam=1, iterations=1, floor_enable=1,
+                   threshold=6000, step=0x8000, **tones(-40, -20, -12, 104, 108, 112))
+    full_scale = replace(clamp, threshold=0x7FFF)
+    # another frame format with the floor off, loaded before the second frame: the symbols
+    # assembled after it keep the floor of their super frame
+    other = replace(clamp, occupancy=1, floor_enable=0, threshold=3000)
+    return CaseSpec("floor", 9, [Segment([(clamp, 2)], 3, [Update(other, 0, 1)], zero_symbols=(0, 1)),
+                                 Segment([(full_scale, 1)], 1)])
+
+
+ECO_CASES = (floor,)
+
+
 def clip_sweep(root):
     directory = os.path.join(root, "clip_sweep")
     os.makedirs(directory, exist_ok=True)
@@ -312,22 +404,39 @@ def twiddle_files(root, width=TWIDDLE_WIDTH):
     return dict(name="twiddle", samples=len(folded))
 
 
+def print_summary(summary):
+    print("%(name)-12s segments %(segments)2d  cells %(cells)6d  symbols %(symbols)3d  "
+          "samples %(samples)7d  spacing %(spacing)7d  cycles %(cycles)9d" % summary)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("--output", default=os.path.join("tests", "cases"))
+    parser.add_argument("--eco-output", default=os.path.join("tests", "cases_eco"),
+                        help="folder of the cases that only the ECO revision runs")
     parser.add_argument("--only", nargs="*", help="case names")
     parser.add_argument("--revision", choices=("base", "eco"), default="base")
     parser.add_argument("--twiddle-width", type=int, default=TWIDDLE_WIDTH)
     arguments = parser.parse_args()
     width = arguments.twiddle_width
-    summaries = []
+    eco_names = [factory().name for factory in ECO_CASES]
+    if arguments.revision == "base" and set(arguments.only or ()) & set(eco_names):
+        parser.error("the ECO cases (%s) need --revision eco" % ", ".join(eco_names))
     for factory in CASES:
         spec = factory()
         if arguments.only and spec.name not in arguments.only:
             continue
-        summaries.append(build_case(spec, arguments.output, arguments.revision, width))
-        print("%(name)-12s segments %(segments)2d  cells %(cells)6d  symbols %(symbols)3d  "
-              "samples %(samples)7d  spacing %(spacing)7d  cycles %(cycles)9d" % summaries[-1])
+        print_summary(build_case(spec, arguments.output, arguments.revision, width))
+    for factory in ECO_CASES if arguments.revision == "eco" else ():
+        spec = factory()
+        if arguments.only and spec.name not in arguments.only:
+            continue
+        summary = build_case(spec, arguments.eco_output, "eco", width)
+        print_summary(summary)
+        for number, counts in enumerate(summary["census"]):
+            print("  segment %(segment)d  T %(threshold)5d  clip inputs %(inputs)5d  clipped %(clipped)4d  "
+                  "floor %(floor)4d  zero %(zero)d  below T/8 %(below)2d  above T/8 %(above)2d  "
+                  "T u over 2^30 - 2^17 %(headroom)2d" % dict(counts, segment=number))
     if not arguments.only or "clip_sweep" in arguments.only:
         print("clip_sweep   samples %(samples)d" % clip_sweep(arguments.output))
     if not arguments.only or "twiddle" in arguments.only:

@@ -7,6 +7,7 @@ from model import gen_cases
 from model.ring import unpack
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
+ECO_CASES = Path(__file__).resolve().parents[1] / "cases_eco"
 
 
 def read_keys(path):
@@ -28,6 +29,21 @@ def test_cases_are_current():
             for name in sorted(os.listdir(fresh)):
                 stored = CASES / directory / name
                 assert stored.exists(), "%s is missing: run python3 -m model.gen_cases" % stored
+                assert filecmp.cmp(fresh / name, stored, shallow=False), "%s is stale" % stored
+
+
+def test_eco_cases_are_current():
+    with tempfile.TemporaryDirectory() as scratch:
+        for factory in gen_cases.ECO_CASES:
+            summary = gen_cases.build_case(factory(), scratch, "eco")
+            counts = {key: sum(segment[key] for segment in summary["census"])
+                      for key in ("clipped", "floor", "zero", "below", "above", "headroom")}
+            assert all(counts.values()), counts
+        for directory in sorted(os.listdir(scratch)):
+            fresh = Path(scratch) / directory
+            for name in sorted(os.listdir(fresh)):
+                stored = ECO_CASES / directory / name
+                assert stored.exists(), "%s is missing: run python3 -m model.gen_cases --revision eco" % stored
                 assert filecmp.cmp(fresh / name, stored, shallow=False), "%s is stale" % stored
 
 
