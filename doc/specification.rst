@@ -589,7 +589,7 @@ In the ECO revision, with floor_enable set, samples with P != 0 and 64 P <
 T^2 are raised to magnitude T/8 with the same phase: y = (T uI + 2^17) >> 18,
 likewise for Q, and c = y - x. A zero sample has no phase and stays zero.
 The rounding is exact over the whole product, whose magnitude reaches 2^30 -
-2^16 + 1. The floor decision is registered beside the region decision, and
+2^15 (T = 32767, uI = -32768). The floor decision is registered beside the region decision, and
 the bit follows the symbol as the threshold does: it applies whole with its
 super frame. With floor_enable clear, the ECO revision gives the base
 revision's output in every cycle.

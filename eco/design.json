@@ -1,1 +1,1 @@
-{"bench_runs": [], "bench_data": []}
+{"bench_runs": ["+test=floor"], "bench_data": ["tests/cases_eco"]}

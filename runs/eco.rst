@@ -26,7 +26,7 @@ Patch
   ``floor_enable & (P != 0) & (64 P < T^2)`` beside the region decision, and
   ``floor_delay[6..11]`` carry it like ``region_delay``. Stage 12 selects
   ``(T u + 2^17) >> 18``, rounded from bits 30:17 of the registered product
-  with one bit of headroom, in place of ``(T u + 2^14) >> 15``, and passes
+  with one bit of headroom (the product's magnitude reaches 2^30 - 2^15), in place of ``(T u + 2^14) >> 15``, and passes
   the noise when the region or the floor is set. No multiplier is added and
   the latency is unchanged.
 
