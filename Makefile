@@ -24,6 +24,17 @@ REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
 export SDC_FILE = flow/$(DESIGN_NAME).sdc
 SDC_FILES = $(SDC_FILE) /opt/signoff/sdc.tcl
+
+# the ECO revision: the patched sources in a copy under build/, its layout beside the base's
+ECO_SOURCE = build/eco
+ECO_BUILD = $(BUILD)_eco
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/unit.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_ONLY = -o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_SYNTH_NETLIST)
+
 LAYOUT_SCRIPTS = flow/setup.tcl flow/columns.tcl
 
 # the outline is derived from the synthesized area until it is frozen in flow/$(DESIGN_NAME).outline.tcl
@@ -243,16 +254,7 @@ reset-check: $(SYNTH_NETLIST)
 scan-shift: $(FINAL)/$(DESIGN_NAME).odb
 	scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)
 
-# the ECO revision: the patched sources in a copy under build/, the netlist edits on the base's final database
-ECO_SOURCE = build/eco
-ECO_BUILD = $(BUILD)_eco
-ECO_FINAL = $(ECO_BUILD)/final
-ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/unit.patch)
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_STAMPS = $(ECO_BUILD)/stamps
-ECO_ONLY = -o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_SYNTH_NETLIST)
-
+# the ECO revision: patched copy, synthesis, and the netlist edits on the base's final database
 .PHONY: eco-source eco eco-views eco-checks eco-equivalence eco-unit eco-paths
 eco-source: $(ECO_STAMPS)/source
 eco: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds
