@@ -61,7 +61,7 @@ east and west edges.
 Port timing is given in the interface description. The budgets count from
 the mean arrival of the clock at the block's registers, so the chip's clock
 tree delivers ``clk`` and ``ring_clk`` to the pins with its own insertion
-delay, and the block's own insertion delay (1.93 ns on average at the slow
+delay, and the block's own insertion delay (1.94 ns on average at the slow
 corner) is part of the block's Liberty view.
 
 Routing layers

@@ -16,7 +16,9 @@ Run                      Stage reached      WNS (worst setup)   TNS    Hold     
 ``signoff_pass``         sign-off           0 (+1.457)          0      +0.071    0                     0             866,389
 ``hold_cells``           sign-off timing    0 (+1.257)          0      +0.046    0                     not run       851,170
 ``base_closure``         sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
-``eco``                  sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,820
+``eco``                  sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,816
+``release_1_0`` base     sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
+``release_1_0`` ECO      sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,816
 =======================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
@@ -29,7 +31,8 @@ and then without them (none). The DRC count of ``column_gap`` is the router's in
 and ``base_closure`` its whole sign-off (commit 221883a). ``eco`` is the ECO revision on that base's final
 database, signed off at commit acc49c8 with everything passing but ``record``, which had no row for it yet; its
 area counts the 304 cells that the change added. ``runs/bench_time.rst`` records the testbench's run times and
-``runs/eco_bench.rst`` the ECO revision's own bench run.
+``runs/eco_bench.rst`` the ECO revision's own bench run. ``release_1_0`` is the release run of commit 1436e1c,
+one ``make signoff`` that signed both revisions off together and recorded ``runs/signoff.csv``.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.

@@ -23,7 +23,9 @@ gave SIGNOFF PASS (29 passed, with ``die_area_um2`` among the goals; lock,
 frozen, rebuilt, levels and faults not applicable, lock because that clone
 stood outside the project's folder tree): setup +1.257 ns at the slow
 corner, hold +0.046 ns at the fast corner, power 22.5 mW, cell area 851,170
-um2. The release run repeats it (``runs/release_1_0.rst``).
+um2. The release run of commit 1436e1c, ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout, repeated it with the same figures and recorded them
+(``runs/release_1_0.rst``).
 
 Routing room in the clip unit's region
 --------------------------------------

@@ -76,7 +76,9 @@ Result
 ------
 
 Figures from ``make eco`` at commit acc49c8 and ``signoff run
-signoff/lagan_mod_eco.toml`` on that layout.
+signoff/lagan_mod_eco.toml`` on that layout. The release run of commit 1436e1c
+built the same layout byte for byte and gave the same figures
+(``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,139 @@
+Release 1.0
+===========
+
+Release 1.0 stands on commit 1436e1c. ``make signoff SIGNOFF_FLAGS=--record``
+ran in a fresh clone of that commit, beside the project's folder so that
+the lock comparison could read the locked files, with an empty build
+folder and ``THREADS`` = 8. In 53 minutes it synthesized and laid out the
+base, built the ECO revision on the base's final database, wrote the views
+of both, ran ``signoff run`` on both configurations side by side with
+``--record``, and then the project's own checks on each. The make exited 0.
+The figures it recorded are committed in ``runs/signoff.csv`` (written by
+``signoff run --record``).
+
+Both final databases came out byte-identical to the ones of the earlier
+builds (``runs/base_closure.rst``, ``runs/eco.rst``): the base's final DEF
+begins 35902c783e79 and the ECO's a0430a96941508af in SHA-256.
+
+Base (``signoff/lagan_mod.toml``)
+---------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        11 of 11 items passed, 47 s
+    PASS  slack        39 of 39 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  mutants      2 of 2 items passed, 1547 s
+    PASS  gatesim      14 of 14 items passed, 1815 s
+    PASS  ir           2 of 2 items passed, 1898 s
+    PASS  drc          3 of 3 items passed, 2751 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lagan_mod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+ECO (``signoff/lagan_mod_eco.toml``)
+------------------------------------
+
+::
+
+    PASS  bench        12 of 12 items passed, 72 s
+    PASS  equiv        6 of 6 items passed, 322 s
+    PASS  frozen       8 of 8 items passed, 485 s
+            note: clock_tree: frozen.except allows 23 changes
+    PASS  mutants      2 of 2 items passed, 1678 s
+    PASS  drc          3 of 3 items passed, 2728 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lagan_mod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO
+   * - scan shift through every chain
+     - SCAN PASS
+     - SCAN PASS (9 chains, 6,214 flops)
+   * - four-state reset check, RTL and netlist
+     - RESET PASS, RESET PASS
+     - RESET PASS, RESET PASS (patched RTL, final netlist)
+   * - floorplan check
+     - pass
+     - pass
+   * - clock report
+     - leaves of 8 loads at most
+     - leaves of 8 loads at most (19 leaves hold 8)
+   * - SRAM places and Metal1 and Metal5 supply shapes against the base
+     -
+     - ECO FROZEN PASS
+   * - trace comparison with the baseline
+     - TRACE PASS
+     - TRACE PASS (``floor_enable`` clear)
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup slack, slow corner
+     - +1.257 ns
+     - +1.043 ns
+   * - hold slack, fast corner
+     - +0.046 ns
+     - +0.051 ns
+   * - registers on port paths from the mean arrival
+     - 0.100 ns
+     - 0.119 ns
+   * - ``clk`` insertion delay, slow corner
+     - 1.94 ns
+     - 1.94 ns
+   * - synthesized cells (without buffers and ties)
+     - 48,811 (45,342)
+     - 49,069 (45,707)
+   * - placed cells, cell area
+     - 55,976, 851,170 um2
+     - 56,280, 855,816 um2
+   * - instances added, moved, resized, removed
+     -
+     - 304, 0, 0, 0 (853 nets rerouted)
+   * - power, sustained workload
+     - 22.5 mW
+     - 22.6 mW
+   * - static IR drop
+     - 0.047%
+     - 0.047%
+   * - coverage, lines and branches
+     - 99.5%, 99.0%
+     - 99.5%, 99.0%
+   * - mutants caught
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - bench CPU time (``rtl_simulation_s``)
+     - 32.0 s
+     - 39.2 s
+
+Both sign-off runs and, at first, the continuous-integration check of the
+same commit shared the machine, at a load of up to 30 on 15 cores. The
+bench's CPU time grew with that load: the ECO's eight runs took 39.2 s of
+the 40 s that the bench may take, against 27.2 s on a quieter machine
+(``runs/eco_bench.rst``). A release run on a loaded or slower machine can
+therefore time the bench out.
+
+The ECO's mutant draw left the five survivors of the base revision
+(``runs/mutants.rst``), numbered 7, 18, 19, 99 and 105 there; the arguments
+of that record hold for them unchanged.
+
+Release bars
+------------
+
+``signoff run CONFIG --release`` ran afterwards in the same clone on both
+configurations; see the section below.
