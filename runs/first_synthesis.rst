@@ -61,7 +61,7 @@ worst slack, crossings (path delay)      +2.397 ns
 worst slack, recovery (asynchronous)     +1.073 ns
 WNS / TNS                                0 / 0 ns
 ``check_setup``                          clean
-equivalence (``make equivalence``)      equivalent
+equivalence (``make equivalence``)       equivalent
 =======================================  ==========================
 
 Timing is at the slow corner with placement parasitics after electrical repair, ideal clocks, 5% derates and
