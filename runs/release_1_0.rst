@@ -135,5 +135,19 @@ of that record hold for them unchanged.
 Release bars
 ------------
 
-``signoff run CONFIG --release`` ran afterwards in the same clone on both
-configurations; see the section below.
+``signoff run signoff/lagan_mod.toml --release`` and ``signoff run
+signoff/lagan_mod_eco.toml --release`` ran afterwards in the same clone on
+the same build, side by side, and compared the figures with the
+``runs/signoff.csv`` just written::
+
+    PASS  drc          3 of 3 items passed, 1725 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing is open. The bench's CPU time was 28.3 s (base) and 28.2 s (ECO) in
+these runs. The release bars leave out the kit's extra DRC rules at this
+size; the run above ran them and passed.
