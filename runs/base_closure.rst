@@ -85,7 +85,7 @@ Start database of the ECO
 The ECO starts from ``build/lagan_mod/final/lagan_mod.odb`` (with its DEF and
 netlist) as ``make final`` builds it from a clean checkout of 221883a or of
 any later commit, since no input of synthesis or layout has changed since.
-``THREADS`` is 8 in the Makefile, and laypnr runs every stage with that
+``THREADS`` is 8 in the Makefile, and every layout stage runs with that
 thread count. Two builds from the same sources, one from the stored early
 stages of d3713f0 and one from a clean clone, gave byte-identical files at
 every stage; the final DEF's SHA-256 begins 35902c783e79. From here on the

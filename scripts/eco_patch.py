@@ -9,6 +9,7 @@ subtraction logic, and widens the region decision that enables it.
 
 import argparse
 import math
+import os
 import random
 import re
 import shutil
@@ -24,6 +25,7 @@ WIDTH = sum(width for _, width in SEGMENTS)
 MASK = (1 << WIDTH) - 1
 HELD_LOW = {"scan_en", "test_mode"}
 CONE_LIMIT = 4000
+PROVE_CONE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools", "prove_cone.sh")
 SCAN_TWIN = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
              "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
@@ -272,43 +274,47 @@ class Patch:
                 pending.extend(pins[name] for name in names)
         return net, sources, gates, seen
 
-    def write_blif(self, cone, inputs, path, inverted):
-        """BLIF with the sources' names as inputs"""
+    def write_verilog(self, cone, inputs, path, inverted):
+        """the cone as a combinational module with the sources' names as inputs"""
         net, sources, gates, seen = cone
         code = {name: f"s{index}" for index, name in enumerate(inputs)}
         alias = {current: f"n{index}" for index, current in enumerate(sorted(seen))}
-        lines = [".model cone", ".inputs " + " ".join(code[name] for name in inputs), ".outputs result"]
+        lines = ["module cone (", ",\n".join(f"  input {code[name]}" for name in inputs) + ",", "  output result", ");"]
+        lines += [f"  wire {alias[current]};" for current in sorted(seen)]
         for current, value in sources.items():
             if value == "0":
-                lines.append(f".names {alias[current]}")
+                lines.append(f"  assign {alias[current]} = 1'b0;")
             elif value.endswith("!"):
-                lines += [f".names {code[value[:-1]]} {alias[current]}", "0 1"]
+                lines.append(f"  assign {alias[current]} = ~{code[value[:-1]]};")
             else:
-                lines += [f".names {code[value]} {alias[current]}", "1 1"]
+                lines.append(f"  assign {alias[current]} = {code[value]};")
         for current, function, inputs_of in gates:
-            names = [name for name, _ in inputs_of]
-            lines.append(".names " + " ".join(alias[n] for _, n in inputs_of) + f" {alias[current]}")
-            for row in range(1 << len(names)):
-                values = {name: (row >> k) & 1 for k, name in enumerate(names)}
-                result = int(function) if function in ("0", "1") else eval(function, {}, values) & 1
-                if result:
-                    lines.append("".join(str(values[name]) for name in names) + " 1")
-        lines += [f".names {alias[net]} result", "0 1" if inverted else "1 1", ".end"]
+            if function in ("0", "1"):
+                lines.append(f"  assign {alias[current]} = 1'b{function};")
+                continue
+            names = dict(inputs_of)
+            expression = re.sub(r"[A-Za-z_]\w*", lambda match: alias[names[match.group(0)]], function)
+            lines.append(f"  assign {alias[current]} = {expression};")
+        lines.append(f"  assign result = {'~' if inverted else ''}{alias[net]};")
+        lines.append("endmodule")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
     def proved(self, net, candidate, inverted):
-        """a match that ABC's combinational check proves over the registers, macros and ports of both cones"""
+        """a match that the equivalence checker proves over the registers, macros and ports of both cones"""
         eco = self.cone(self.eco, net)
         base = self.cone(self.base, candidate)
         if eco is None or base is None:
             return False
         inputs = sorted({value.rstrip("!") for cone in (eco, base) for value in cone[1].values() if value != "0"})
-        self.write_blif(eco, inputs, f"{self.work}/eco.blif", False)
-        self.write_blif(base, inputs, f"{self.work}/base.blif", inverted)
-        run = subprocess.run(["yosys-abc", "-c", f"cec {self.work}/eco.blif {self.work}/base.blif"],
-                             capture_output=True, text=True)
-        return "Networks are equivalent" in run.stdout
+        os.makedirs(f"{self.work}/in", exist_ok=True)
+        self.write_verilog(eco, inputs, f"{self.work}/in/eco.v", False)
+        self.write_verilog(base, inputs, f"{self.work}/in/base.v", inverted)
+        status = subprocess.run([PROVE_CONE, self.work]).returncode
+        if status not in (0, 1):
+            sys.exit(f"eco_patch: no answer from the equivalence check of {net} against {candidate} (status {status}), "
+                     f"see {self.work}/prove.log")
+        return status == 0
 
     def confirmed(self, net, candidate, inverted):
         """a match holds again over signatures of another seed, and is proved"""
