@@ -100,6 +100,16 @@ The ring's host must leave at least two ``ring_clk`` cycles after
 once every 16 ``ring_clk`` cycles (an update inside that window is refused and
 counted). After a core reset the block fetches the ring's registers itself.
 
+Coder
+-----
+
+Release 1.1 builds its symbols on the DRM30 frame structure, so the coder
+block must send the standard's numbers of SDC, FAC and MSC cells per
+transmission frame, which the interface description lists by mode and
+occupancy (Cells per frame). A coder built for release 1.0 sends other
+counts in every mode and occupancy. With such a coder the block counts one
+framing error per super frame, drops every super frame and sends no symbol.
+
 Test
 ----
 

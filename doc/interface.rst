@@ -142,6 +142,71 @@ Both streams transfer in a cycle in which valid and ready are high together.
 ``cell_ready`` may change in any cycle, and a cell offered while it is low
 stays offered.
 
+Cells per frame
+---------------
+
+Each transmission frame on ``cell_data`` carries, in this order, the NSDC SDC
+cells if it is the first of a super frame, the NFAC FAC cells and the NMUX
+MSC cells of one multiplex frame, with ``cell_frame`` high on its first cell.
+The counts are those of the DRM system specification (Digital Radio Mondiale
+(DRM); System Specification, ETSI ES 201 980, clause 8.5) for the mode and
+occupancy that the super frame starts with. In modes C and D every occupancy
+acts as 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, occupancy
+     - NSDC
+     - NFAC
+     - NMUX
+   * - A 0
+     - 167
+     - 65
+     - 1,259
+   * - A 1
+     - 190
+     - 65
+     - 1,422
+   * - A 2
+     - 359
+     - 65
+     - 2,632
+   * - A 3
+     - 405
+     - 65
+     - 2,959
+   * - B 0
+     - 130
+     - 65
+     - 966
+   * - B 1
+     - 150
+     - 65
+     - 1,110
+   * - B 2
+     - 282
+     - 65
+     - 2,051
+   * - B 3
+     - 322
+     - 65
+     - 2,337
+   * - C 3
+     - 288
+     - 65
+     - 1,844
+   * - D 3
+     - 152
+     - 65
+     - 1,226
+
+Release 1.1 therefore needs a coder that sends these counts. A coder that
+sends release 1.0's counts (147 SDC cells in mode D against 152, for example)
+breaks the expected order in the first transmission frame of every super
+frame. Each super frame then adds one framing error (bits 27:24 of the ring)
+and is dropped, so no symbol leaves the block.
+
 Timing at the ports
 -------------------
 

@@ -151,6 +151,12 @@ has three transmission frames, numbered f = 0 to 2.
 Carrier map
 ~~~~~~~~~~~
 
+The carrier map is the frame structure of Digital Radio Mondiale (DRM);
+System Specification, ETSI ES 201 980, clause 8.4 (pilot cells) and clause
+8.5 (FAC, SDC and MSC cells). The standard's figures are typed into the
+tables of this section, which specify the carrier map of
+``symbol_assembler`` and of ``model/tables.py``.
+
 A carrier index k names bin k mod 4096 of the transform. The used carriers
 of a mode and occupancy run from kmin to kmax, less the DC carriers.
 
@@ -188,32 +194,336 @@ of a mode and occupancy run from kmin to kmax, less the DC carriers.
      - -44 to 44
      - 0
 
-Each used carrier of symbol s takes the first class that applies:
+Each cell of symbol s, carrier k, takes the first class that applies:
 
-1. Frequency reference, in every symbol, at k = +-f for the three carriers f
-   of 750, 2250 and 3000 Hz (A: 18, 54, 72; B: 16, 48, 64; C: 11, 33, 44;
-   D: 7, 21, 28).
-2. Time reference, in symbol 0 only, at k = +-(f - 1) and +-(f + 1) for each
-   frequency reference f.
-3. Gain reference, where (k - k0 - x (s mod y)) mod (x y) = 0, with
-   (x, y, k0) = (4, 5, 2) in A, (2, 3, 1) in B, (2, 4, 1) in C and (1, 3, 1)
-   in D.
-4. Data, every other used carrier.
+1. Unused: outside kmin to kmax, or a DC carrier. An unused carrier is never
+   a pilot or a data cell, even where a table or the gain pattern below names
+   it. Mode D's gain pattern reaches k = 0, for example.
+2. Frequency reference, in every symbol, at the three carriers of the mode's
+   frequency reference table. There are none at negative k.
+3. Time reference, in symbol 0, at the carriers of the mode's time reference
+   table.
+4. Gain reference, where k = k0 + x (s mod y) + x y p for an integer p.
+5. FAC, at the 65 positions of the mode's FAC table.
+6. SDC, in transmission frame 0 of a super frame, at the remaining cells of
+   symbols 0 and 1 (A, B) or 0 to 2 (C, D).
+7. MSC, at every remaining cell.
 
-Data carriers take FAC, SDC, MSC and dummy cells in this order:
+Classes 2 to 4 are the pilots. A gain position that falls on a frequency or
+time reference takes that reference's phase and power. The time reference
+table repeats the three frequency references with their phases.
 
-- FAC: in each transmission frame, starting at symbol 2, the data carriers
-  with kf <= k <= kf + 12, in order of s and then k, until NFAC cells are
-  placed. kf is 26 (A), 22 (B), 14 (C), 8 (D). NFAC is 65 in A and B and 52
-  in C and D.
-- SDC: in transmission frame 0 of a super frame, every data carrier of
-  symbols 0 and 1 (A, B) or 0 to 2 (C, D) that is not FAC.
-- MSC: every other data carrier of the super frame, in order of f, s and k.
-  These NSFA positions take the three multiplex frames of NMUX = floor(NSFA
-  / 3) cells one after another, and the last NL = NSFA - 3 NMUX positions take
-  dummy cells.
+Pilots
+^^^^^^
 
-The counts that follow from these rules are fixed per mode and occupancy:
+A pilot is the cell a exp(j 2 pi phase / 1024), with the phase in units of
+1/1024 of a cycle and the power a^2 relative to the average power of a data
+cell. Every pilot has power 2 except a gain reference on one of the boosted
+carriers, which has power 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Frequency references (k: phase)
+   * - A
+     - 18: 205, 54: 836, 72: 215
+   * - B
+     - 16: 331, 48: 651, 64: 555
+   * - C
+     - 11: 214, 33: 392, 44: 242
+   * - D
+     - 7: 788, 21: 1014, 28: 332
+
+In mode D the phase of k = 7 and of k = 21 is increased by 512 (mod 1024) in
+odd symbols. k = 28 keeps its phase in every symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Time references (k: phase)
+   * - A
+     - 17: 973, 18: 205, 19: 717, 21: 264, 28: 357, 29: 357, 32: 952, 33: 440,
+       39: 856, 40: 88, 41: 88, 53: 68, 54: 836, 55: 836, 56: 836, 60: 1008,
+       61: 1008, 63: 752, 71: 215, 72: 215, 73: 727
+   * - B
+     - 14: 304, 16: 331, 18: 108, 20: 620, 24: 192, 26: 704, 32: 44, 36: 432,
+       42: 588, 44: 844, 48: 651, 49: 651, 50: 651, 54: 460, 56: 460, 62: 944,
+       64: 555, 66: 940, 68: 428
+   * - C
+     - 8: 722, 10: 466, 11: 214, 12: 214, 14: 479, 16: 516, 18: 260, 22: 577,
+       24: 662, 28: 3, 30: 771, 32: 392, 33: 392, 36: 37, 38: 37, 42: 474,
+       44: 242, 45: 242, 46: 754
+   * - D
+     - 5: 636, 6: 124, 7: 788, 8: 788, 9: 200, 11: 688, 12: 152, 14: 920,
+       15: 920, 17: 644, 18: 388, 20: 652, 21: 1014, 23: 176, 24: 176, 26: 752,
+       27: 496, 28: 332, 29: 432, 30: 964, 32: 452
+
+The gain references follow a pattern of period y symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - x
+     - y
+     - k0
+     - Q
+   * - A
+     - 4
+     - 5
+     - 2
+     - 36
+   * - B
+     - 2
+     - 3
+     - 1
+     - 12
+   * - C
+     - 2
+     - 2
+     - 1
+     - 12
+   * - D
+     - 1
+     - 3
+     - 1
+     - 14
+
+In mode C, y = 2, so the pattern repeats every two symbols with a carrier
+spacing of 4. The phase of the gain reference at symbol s, carrier k is
+
+    phase = (4 Z[n][m] + p W[n][m] + p^2 (1 + s) Q) mod 1024
+
+with n = s mod y, m = floor(s / y) and p = (k - k0 - n x) / (x y). The result
+of mod lies in 0 to 1023 for negative operands too. p is the position in the
+pattern, counted from k0 in steps of x y over every position, whether that
+position is used, unused or taken by another pilot. In mode D, symbol 2, k = 3
+therefore has p = 0 and the phase 4 Z[2][0] = 660, although the position
+p = -1 before it (k = 0) is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - n
+     - Z[n][m] for m = 0, 1, ...
+     - W[n][m] for m = 0, 1, ...
+   * - A
+     - 0
+     - 0, 81, 248
+     - 228, 341, 455
+   * - A
+     - 1
+     - 18, 106, 106
+     - 455, 569, 683
+   * - A
+     - 2
+     - 122, 116, 31
+     - 683, 796, 910
+   * - A
+     - 3
+     - 129, 129, 39
+     - 910, 0, 114
+   * - A
+     - 4
+     - 33, 32, 111
+     - 114, 228, 341
+   * - B
+     - 0
+     - 0, 57, 164, 64, 12
+     - 512, 0, 512, 0, 512
+   * - B
+     - 1
+     - 168, 255, 161, 106, 118
+     - 0, 512, 0, 512, 0
+   * - B
+     - 2
+     - 25, 232, 132, 233, 38
+     - 512, 0, 512, 0, 512
+   * - C
+     - 0
+     - 0, 76, 29, 76, 9, 190, 161, 248, 33, 108
+     - 465, 372, 279, 186, 93, 0, 931, 838, 745, 652
+   * - C
+     - 1
+     - 179, 178, 83, 253, 127, 105, 101, 198, 250, 145
+     - 931, 838, 745, 652, 559, 465, 372, 279, 186, 93
+   * - D
+     - 0
+     - 0, 240, 17, 60, 220, 38, 151, 101
+     - 366, 439, 512, 585, 658, 731, 805, 878
+   * - D
+     - 1
+     - 110, 7, 78, 82, 175, 150, 106, 25
+     - 731, 805, 878, 951, 0, 73, 146, 219
+   * - D
+     - 2
+     - 165, 7, 252, 124, 253, 177, 197, 142
+     - 73, 146, 219, 293, 366, 439, 512, 585
+
+The boosted carriers depend on the mode and the occupancy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Power 4 at occupancy 0
+     - 1
+     - 2
+     - 3
+   * - A
+     - 2, 6, 98, 102
+     - 2, 6, 110, 114
+     - -102, -98, 98, 102
+     - -114, -110, 110, 114
+   * - B
+     - 1, 3, 89, 91
+     - 1, 3, 101, 103
+     - -91, -89, 89, 91
+     - -103, -101, 101, 103
+   * - C
+     - -69, -67, 67, 69
+     - -69, -67, 67, 69
+     - -69, -67, 67, 69
+     - -69, -67, 67, 69
+   * - D
+     - -44, -43, 43, 44
+     - -44, -43, 43, 44
+     - -44, -43, 43, 44
+     - -44, -43, 43, 44
+
+FAC, SDC and MSC cells
+^^^^^^^^^^^^^^^^^^^^^^
+
+The FAC takes 65 cells in every transmission frame of every mode, at the
+carriers below. They are numbered 0 to 64 in order of s and then k. No FAC
+position is a pilot or an unused carrier, and every one lies inside the
+range of each occupancy of its mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - A
+     - B
+     - C
+     - D
+   * - 2
+     - 26, 46, 66, 86
+     - 13, 25, 43, 55, 67
+     -
+     -
+   * - 3
+     - 10, 30, 50, 70, 90
+     - 15, 27, 45, 57, 69
+     - 9, 21, 45, 57
+     - 9, 18, 27
+   * - 4
+     - 14, 22, 34, 62, 74, 94
+     - 17, 29, 47, 59, 71
+     - 23, 35, 47
+     - 10, 19
+   * - 5
+     - 26, 38, 58, 66, 78
+     - 19, 31, 49, 61, 73
+     - 13, 25, 37, 49
+     - 11, 20, 29
+   * - 6
+     - 22, 30, 42, 62, 70, 82
+     - 9, 21, 33, 51, 63, 75
+     - 15, 27, 39, 51
+     - 12, 30
+   * - 7
+     - 26, 34, 46, 66, 74, 86
+     - 11, 23, 35, 53, 65, 77
+     - 5, 17, 29, 41, 53
+     - 13, 22, 31
+   * - 8
+     - 10, 30, 38, 50, 58, 70, 78, 90
+     - 13, 25, 37, 55, 67, 79
+     - 7, 19, 31, 43, 55
+     - 5, 14, 23, 32
+   * - 9
+     - 14, 22, 34, 42, 62, 74, 82, 94
+     - 15, 27, 39, 57, 69, 81
+     - 9, 21, 45, 57
+     - 6, 15, 24, 33
+   * - 10
+     - 26, 38, 46, 66, 86
+     - 17, 29, 41, 59, 71, 83
+     - 23, 35, 47
+     - 16, 25, 34
+   * - 11
+     - 10, 30, 50, 70, 90
+     - 19, 31, 43, 61, 73
+     - 13, 25, 37, 49
+     - 8, 17, 26, 35
+   * - 12
+     - 14, 34, 74, 94
+     - 21, 33, 45, 63, 75
+     - 15, 27, 39, 51
+     - 9, 18, 27, 36
+   * - 13
+     - 38, 58, 78
+     - 23, 35, 47, 65, 77
+     - 5, 17, 29, 41, 53
+     - 10, 19, 37
+   * - 14
+     -
+     -
+     - 7, 19, 31, 43, 55
+     - 11, 20, 29
+   * - 15
+     -
+     -
+     - 9, 21, 45, 57
+     - 12, 30
+   * - 16
+     -
+     -
+     - 23, 35, 47
+     - 13, 22, 31
+   * - 17
+     -
+     -
+     - 13, 25, 37, 49
+     - 5, 14, 23, 32
+   * - 18
+     -
+     -
+     - 15, 27, 39, 51
+     - 6, 15, 24, 33
+   * - 19
+     -
+     -
+     -
+     - 16, 25, 34
+   * - 20
+     -
+     -
+     -
+     - 8, 17, 26, 35
+   * - 21
+     -
+     -
+     -
+     - 9, 18, 27, 36
+   * - 22
+     -
+     -
+     -
+     - 10, 19, 37
+
+The SDC cells are numbered in order of s and then k. The MSC cells of a super
+frame, in order of f, s and k, are its NSFA positions. They take the three
+multiplex frames of NMUX = floor(NSFA / 3) cells one after another, and the
+last NL = NSFA - 3 NMUX positions take dummy cells.
+
+The counts that follow from the tables are fixed per mode and occupancy.
+NSDC and NMUX are the standard's numbers of SDC cells per super frame and of
+MSC cells per multiplex frame.
 
 .. list-table::
    :header-rows: 1
@@ -227,77 +537,77 @@ The counts that follow from these rules are fixed per mode and occupancy:
      - NL
    * - A 0
      - 101
-     - 179
+     - 167
      - 65
-     - 3802
-     - 1267
+     - 3,778
+     - 1,259
      - 1
    * - A 1
      - 113
-     - 202
+     - 190
      - 65
-     - 4292
-     - 1430
+     - 4,268
+     - 1,422
      - 2
    * - A 2
      - 202
-     - 361
+     - 359
      - 65
-     - 7796
-     - 2598
-     - 2
+     - 7,897
+     - 2,632
+     - 1
    * - A 3
      - 226
-     - 407
+     - 405
      - 65
-     - 8776
-     - 2925
-     - 1
+     - 8,877
+     - 2,959
+     - 0
    * - B 0
      - 91
-     - 140
+     - 130
      - 65
-     - 2920
-     - 973
-     - 1
+     - 2,900
+     - 966
+     - 2
    * - B 1
      - 103
-     - 160
+     - 150
      - 65
-     - 3350
-     - 1116
-     - 2
+     - 3,330
+     - 1,110
+     - 0
    * - B 2
      - 182
-     - 283
+     - 282
      - 65
-     - 6038
-     - 2012
-     - 2
+     - 6,153
+     - 2,051
+     - 0
    * - B 3
      - 206
-     - 323
-     - 65
-     - 6898
-     - 2299
-     - 1
-   * - C
-     - 138
      - 322
-     - 52
-     - 6416
-     - 2138
+     - 65
+     - 7,013
+     - 2,337
      - 2
-   * - D
-     - 88
-     - 147
-     - 52
-     - 3609
-     - 1203
+   * - C 3
+     - 138
+     - 288
+     - 65
+     - 5,532
+     - 1,844
      - 0
+   * - D 3
+     - 88
+     - 152
+     - 65
+     - 3,679
+     - 1,226
+     - 1
 
-``model/tables.py`` computes this table from the rules, and the RTL package
-``lagan_pkg`` holds the same constants.
+``model/tables.py`` computes this table from the tables above, and the RTL
+package ``lagan_pkg`` holds the same constants.
 
 Cell mapping and pilot values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,31 +640,77 @@ data cell at 4096 squared. A 6-bit cell index maps to levels on I and Q:
      - +-2896
 
 A level L maps to the listed value of its magnitude with the sign of L. MSC
-cells use msc_qam, SDC cells sdc_qam, and FAC cells 4-QAM. A dummy cell is
-index 0 of the MSC constellation. The outer levels (4424, 3886, 2896) differ
-from each other and from every pilot value, which the tone mask relies on.
+cells use msc_qam, SDC cells sdc_qam, and FAC cells 4-QAM.
 
-A pilot has the value a (sI + j sQ), with a = 4096 for power 2 and a = 5793
-for power 4. The phase code q gives (sI, sQ) as (+1, +1), (-1, +1), (-1, -1)
-and (+1, -1) for q = 0 to 3.
+The dummy cells alternate between 1 + j and 1 - j at the inner level of the
+MSC constellation, starting with 1 + j at the first dummy cell of the super
+frame:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pilot
-     - Power
-     - q
-   * - frequency reference
-     - 2
-     - abs(k) mod 4
-   * - time reference
-     - 2
-     - (k (k + 1) / 2 + 1) mod 4
-   * - gain reference
-     - 4 where k - kmin < x y or kmax - k < x y, else 2
-     - (k (k + 1) / 2 + s) mod 4
+   * - MSC constellation
+     - First dummy cell
+     - Second dummy cell
+   * - 64-QAM
+     - (632, 632), index 36
+     - (632, -632), index 35
+   * - 16-QAM
+     - (1295, 1295), index 10
+     - (1295, -1295), index 9
 
-Here mod gives a result from 0 to 3 for negative operands too.
+A pilot of power 2 has the amplitude 4096 sqrt(2), and one of power 4 the
+amplitude 8192. Both are built from one quarter-wave cosine table with a
+single rounding:
+
+    T[i] = round(4096 cos(2 pi i / 1024)), i = 0 to 256
+
+where round() rounds half away from zero (T[0] = 4096, T[128] = 2896,
+T[256] = 0). C(t) folds any t into the table, with q = (t mod 1024) div 256
+and r = t mod 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - C(t)
+   * - 0
+     - T[r]
+   * - 1
+     - -T[256 - r]
+   * - 2
+     - -T[r]
+   * - 3
+     - T[256 - r]
+
+C(t) is therefore round(4096 cos(2 pi t / 1024)) for every t. A pilot's
+components are, with every index taken mod 1024:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power
+     - I
+     - Q
+   * - 4
+     - 2 C(phase)
+     - 2 C(phase - 256)
+   * - 2
+     - C(phase - 128) + C(phase + 128)
+     - C(phase - 384) + C(phase - 128)
+
+The power 2 form uses sqrt(2) cos t = cos(t - 45 degrees) + cos(t + 45
+degrees) and sin t = cos(t - 90 degrees), so no product is needed. Each
+component lies within 1 of its exact value. The gain reference of mode D,
+symbol 2, k = 3 (phase 660, power 2), for example, is (-4065 + 501, -501 -
+4065) = (-3564, -4566).
+
+The outer levels (4424, 3886, 2896) differ from each other and from every
+pilot component, which the tone mask relies on. No component of a pilot of
+either power equals +-4424, +-3886 or +-2896 at any of the 1024 phases, and
+the nearest values are +-4426, +-3890 and +-2902. A model test establishes
+this over every mode, occupancy, symbol and carrier, and over all phases at
+both powers.
 
 Unused carriers hold 0. A reserved tone is a carrier index from the tone list
 that the carrier map leaves unused (outside kmin to kmax, or a DC carrier). A
@@ -803,14 +1159,23 @@ enabled by the OR of both groups' enables. Every gate passes the clock while
 Departures from DRM30
 ---------------------
 
-The pilot phases, the time reference positions and the FAC positions above are
-rules of this specification. The DRM system specification (Digital Radio
-Mondiale, System Specification, in its clauses on the transmission frame and
-on cell interleaving) gives them as tables, which were not at hand when this
-specification was written, so they have not been checked against it. The
-carrier ranges, the gain reference pattern, the frequency reference carriers,
-the symbol counts and the long interleaving were written from the standard's
-structure as known to the team, and were not checked against its text either.
-The rules stand in one unit (the carrier map in ``symbol_assembler`` and
-``model/tables.py``), so the standard's tables can replace them without
-touching the rest of the design.
+The carrier map, the pilots, the FAC, SDC and MSC positions and the dummy
+cells follow clauses 8.4 and 8.5 of the DRM system specification (Digital
+Radio Mondiale (DRM); System Specification, ETSI ES 201 980). The block
+departs from the standard in these points:
+
+- The cell index at the coder port and its mapping to levels (Cell mapping
+  and pilot values) belong to this block. The coder must translate the
+  standard's assignment of bits to constellation points into these indexes.
+- Pilot components are rounded once, from the 257-entry cosine table, and
+  lie within 1 of the exact value. The phases themselves are exact.
+- Reserved tones carry peak-reduction signal on carriers that the standard
+  leaves empty (outside kmin to kmax, or a DC carrier). In the symbol store
+  they are marked by the value -32768, which is the block's own.
+- Active constellation extension moves outer data cells outward, so a
+  transmitted data cell can lie beyond its constellation point.
+- The guard interval is rounded to whole samples of the 4096-point transform
+  (Frame structure).
+
+The cell interleaving was written from the structure of the standard's
+clause on cell interleaving and has not been checked against its text.

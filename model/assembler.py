@@ -4,9 +4,9 @@ import numpy as np
 
 from .config import SymbolConfig
 from .framing import CellInput
-from .mapping import (TONE_MARKER, map_cell, msc_constellation, pilot_value,
+from .mapping import (TONE_MARKER, dummy_index, map_cell, msc_constellation, pilot_components,
                       sdc_constellation)
-from .tables import (CARRIERS, FAC, FIRST_CARRIER, FREQUENCY, GAIN, MSC, SDC,
+from .tables import (FAC, FIRST_CARRIER, FREQUENCY, GAIN, MSC, SDC,
                      STORE_CARRIERS, SYMBOLS_PER_FRAME, TIME)
 
 
@@ -29,18 +29,22 @@ def symbol_values(super_frame, frame, symbol, fields):
     sdc_qam = sdc_constellation(config.sdc_qam)
     values = np.zeros((2, STORE_CARRIERS), dtype=np.int64)
 
-    for column, carrier in enumerate(CARRIERS.tolist()):
+    for column in range(STORE_CARRIERS):
         kind = classes[column]
         number = cells[column]
         if kind in (FREQUENCY, TIME, GAIN):
-            value = pilot_value(kind, config.mode, config.occupancy, symbol, carrier)
+            value = pilot_components(int(layout.phase[frame, symbol, column]),
+                                     int(layout.power[frame, symbol, column]))
         elif kind == FAC:
             value = map_cell(super_frame.frames[frame].fac[number], 4)
         elif kind == SDC:
             value = map_cell(super_frame.sdc[number], sdc_qam)
         elif kind == MSC:
             mux, offset = divmod(int(number), layout.mux_cells)
-            index = super_frame.frames[mux].interleaved[offset] if mux < 3 else 0
+            if mux < 3:
+                index = super_frame.frames[mux].interleaved[offset]
+            else:
+                index = dummy_index(int(number) - 3 * layout.mux_cells, msc_qam)
             value = map_cell(int(index), msc_qam)
         else:
             continue

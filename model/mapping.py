@@ -1,4 +1,6 @@
-from .tables import (FREQUENCY, TIME, GAIN, GAIN_PATTERN, carrier_range)
+import math
+
+from .tables import PHASE_STEPS
 
 TONE_MARKER = -32768
 OUTER_LEVELS = (4424, 3886, 2896)
@@ -11,8 +13,21 @@ QAM_VALUES = {
 }
 QAM_CODE_BITS = {64: 3, 16: 2, 4: 1}
 
-PILOT_AMPLITUDE = {2: 4096, 4: 5793}
-PILOT_SIGNS = ((1, 1), (-1, 1), (-1, -1), (1, -1))
+# nominal pilot amplitude by power, 4096 sqrt(2) and 8192
+PILOT_AMPLITUDE = {2: 5793, 4: 8192}
+COSINE_SCALE = 4096
+QUARTER = PHASE_STEPS // 4
+
+# (1 + j) then (1 - j) at the inner level
+DUMMY_INDEXES = {64: (0o44, 0o43), 16: (0b1010, 0b1001)}
+
+
+def round_half_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+COSINE_TABLE = tuple(round_half_away(COSINE_SCALE * math.cos(2 * math.pi * i / PHASE_STEPS))
+                     for i in range(QUARTER + 1))
 
 
 def msc_constellation(msc_qam):
@@ -40,21 +55,26 @@ def map_cell(index, constellation):
     return tuple(result)
 
 
-def pilot_value(kind, mode, occupancy, symbol, carrier):
-    triangle = carrier * (carrier + 1) // 2
-    power = 2
-    if kind == FREQUENCY:
-        phase = abs(carrier) % 4
-    elif kind == TIME:
-        phase = (triangle + 1) % 4
-    elif kind == GAIN:
-        phase = (triangle + symbol) % 4
-        x, y, _ = GAIN_PATTERN[mode]
-        low, high = carrier_range(mode, occupancy)
-        if carrier - low < x * y or high - carrier < x * y:
-            power = 4
-    else:
-        raise ValueError(kind)
-    amplitude = PILOT_AMPLITUDE[power]
-    sign_i, sign_q = PILOT_SIGNS[phase]
-    return amplitude * sign_i, amplitude * sign_q
+def dummy_index(number, constellation):
+    return DUMMY_INDEXES[constellation][number % 2]
+
+
+def cosine(phase):
+    """C(t): the quarter-wave table folded over the whole cycle"""
+    quadrant, offset = divmod(phase % PHASE_STEPS, QUARTER)
+    if quadrant == 0:
+        return COSINE_TABLE[offset]
+    if quadrant == 1:
+        return -COSINE_TABLE[QUARTER - offset]
+    if quadrant == 2:
+        return -COSINE_TABLE[offset]
+    return COSINE_TABLE[QUARTER - offset]
+
+
+def pilot_components(phase, power):
+    if power == 4:
+        return 2 * cosine(phase), 2 * cosine(phase - QUARTER)
+    # sqrt(2) cos t = cos(t - 45 degrees) + cos(t + 45 degrees), and sin t = cos(t - 90 degrees)
+    eighth = QUARTER // 2
+    return (cosine(phase - eighth) + cosine(phase + eighth),
+            cosine(phase - QUARTER - eighth) + cosine(phase - eighth))

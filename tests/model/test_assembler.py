@@ -3,8 +3,8 @@ import numpy as np
 from model.assembler import assemble
 from model.config import Config
 from model.interleaver import empty_indexes, permutation
-from model.mapping import TONE_MARKER, map_cell
-from model.tables import (CARRIERS, FAC, MSC, SDC, SYMBOLS_PER_FRAME, UNUSED,
+from model.mapping import TONE_MARKER, map_cell, pilot_components
+from model.tables import (CARRIERS, FAC, FREQUENCY, GAIN, MSC, SDC, SYMBOLS_PER_FRAME, TIME, UNUSED,
                           carrier_map)
 
 
@@ -39,7 +39,7 @@ def test_every_position_of_two_super_frames():
     layout = carrier_map(0, 3)
     per_frame = SYMBOLS_PER_FRAME[0]
     assert len(symbols) == 6 * per_frame
-    checked = {FAC: 0, SDC: 0, MSC: 0}
+    checked = {FREQUENCY: 0, TIME: 0, GAIN: 0, FAC: 0, SDC: 0, MSC: 0}
     for number, symbol in enumerate(symbols):
         super_frame, rest = divmod(number, 3 * per_frame)
         frame, row = divmod(rest, per_frame)
@@ -52,10 +52,12 @@ def test_every_position_of_two_super_frames():
                 value = map_cell(int(raw[first + frame][1][cell]), 4)
             elif kind == SDC:
                 value = map_cell(int(raw[first][0][cell]), 4)
+            elif kind in (FREQUENCY, TIME, GAIN):
+                place = frame, row, column
+                value = pilot_components(int(layout.phase[place]), int(layout.power[place]))
             elif kind == MSC:
-                index = mux[cell // layout.mux_cells][cell % layout.mux_cells] \
-                    if cell < 3 * layout.mux_cells else 0
-                value = map_cell(int(index), 64)
+                assert cell < 3 * layout.mux_cells
+                value = map_cell(int(mux[cell // layout.mux_cells][cell % layout.mux_cells]), 64)
             else:
                 continue
             checked[kind] += 1
@@ -63,6 +65,7 @@ def test_every_position_of_two_super_frames():
     assert checked[MSC] == 2 * layout.msc_positions
     assert checked[SDC] == 2 * layout.sdc_cells
     assert checked[FAC] == 6 * layout.fac_cells
+    assert checked[TIME] == 2 * 3 * 18 and checked[FREQUENCY] == 2 * 3 * 15 * 3
 
 
 def test_reserved_tones():
@@ -111,11 +114,16 @@ def test_other_fields_apply_from_the_next_symbol():
 
 
 def test_dummy_cells():
-    config = Config(mode=0, occupancy=3, msc_qam=0)
-    cells, _ = port_cells(config, 3, 5)
-    symbols, _ = assemble(cells, [(0, 0, config)])
-    layout = carrier_map(0, 3)
-    assert layout.dummy_cells == 1
-    dummy = (layout.classes[2] == MSC) & (layout.cell[2] >= 3 * layout.mux_cells)
-    row, column = np.argwhere(dummy)[0]
-    assert tuple(symbols[30 + row].values[:, column]) == map_cell(0, 16) == (-3886, -3886)
+    # A 1 has two dummy cells, D one
+    for mode, occupancy, signs in ((0, 1, ((1, 1), (1, -1))), (3, 3, ((1, 1),))):
+        for msc_qam in (1, 0):
+            config = Config(mode=mode, occupancy=occupancy, msc_qam=msc_qam)
+            cells, _ = port_cells(config, 3, 5)
+            symbols, _ = assemble(cells, [(0, 0, config)])
+            layout = carrier_map(mode, occupancy)
+            assert layout.dummy_cells == len(signs)
+            dummy = (layout.classes[2] == MSC) & (layout.cell[2] >= 3 * layout.mux_cells)
+            seen = [tuple(symbols[2 * SYMBOLS_PER_FRAME[mode] + row].values[:, column])
+                    for row, column in np.argwhere(dummy)]
+            level = 632 if msc_qam else 1295
+            assert seen == [(level * i, level * q) for i, q in signs], (mode, msc_qam, seen)

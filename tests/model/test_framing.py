@@ -28,7 +28,7 @@ def test_normal_super_frame():
     assert len(port.super_frames) == 2
     first = port.super_frames[0]
     assert first.complete and [f.number for f in first.frames] == [0, 1, 2]
-    assert len(first.sdc) == 147 and all(len(f.fac) == 52 for f in first.frames)
+    assert len(first.sdc) == 152 and all(len(f.fac) == 65 for f in first.frames)
 
 
 def test_cells_before_start_are_discarded():
