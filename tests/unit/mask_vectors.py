@@ -3,7 +3,7 @@
 import random
 import sys
 
-from model.mapping import OUTER_LEVELS, PILOT_AMPLITUDE, TONE_MARKER
+from model.mapping import OUTER_LEVELS, TONE_MARKER, pilot_components
 from model.mask import mask_carrier
 
 INNER_LEVELS = (632, 1896, 3160, 1295)
@@ -34,8 +34,7 @@ def signal_value(generator):
     if kind == 1:
         return (0, 0)
     if kind == 2:
-        level = generator.choice(sorted(PILOT_AMPLITUDE.values()))
-        return (sign() * level, sign() * level)
+        return pilot_components(generator.randrange(1024), generator.choice((2, 4)))
     levels = OUTER_LEVELS + OUTER_LEVELS + INNER_LEVELS
     return (sign() * generator.choice(levels), sign() * generator.choice(levels))
 
