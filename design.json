@@ -15,6 +15,7 @@
     "rtl/interleave_permutation.sv",
     "rtl/cell_interleaver.sv",
     "rtl/carrier_map.sv",
+    "rtl/pilot_table.sv",
     "rtl/qam_mapper.sv",
     "rtl/symbol_assembler.sv",
     "rtl/symbol_store.sv",

@@ -85,36 +85,37 @@ package lagan_pkg;
 
   function automatic logic [11:0] mux_frame_cells(input logic [1:0] mode, input logic [1:0] occupancy);
     case ({mode, effective_occupancy(mode, occupancy)})
-      4'b00_00: return 12'd1267;
-      4'b00_01: return 12'd1430;
-      4'b00_10: return 12'd2598;
-      4'b00_11: return 12'd2925;
-      4'b01_00: return 12'd973;
-      4'b01_01: return 12'd1116;
-      4'b01_10: return 12'd2012;
-      4'b01_11: return 12'd2299;
-      4'b10_11: return 12'd2138;
-      default: return 12'd1203;
+      4'b00_00: return 12'd1259;
+      4'b00_01: return 12'd1422;
+      4'b00_10: return 12'd2632;
+      4'b00_11: return 12'd2959;
+      4'b01_00: return 12'd966;
+      4'b01_01: return 12'd1110;
+      4'b01_10: return 12'd2051;
+      4'b01_11: return 12'd2337;
+      4'b10_11: return 12'd1844;
+      default: return 12'd1226;
     endcase
   endfunction
 
   function automatic logic [8:0] sdc_cells(input logic [1:0] mode, input logic [1:0] occupancy);
     case ({mode, effective_occupancy(mode, occupancy)})
-      4'b00_00: return 9'd179;
-      4'b00_01: return 9'd202;
-      4'b00_10: return 9'd361;
-      4'b00_11: return 9'd407;
-      4'b01_00: return 9'd140;
-      4'b01_01: return 9'd160;
-      4'b01_10: return 9'd283;
-      4'b01_11: return 9'd323;
-      4'b10_11: return 9'd322;
-      default: return 9'd147;
+      4'b00_00: return 9'd167;
+      4'b00_01: return 9'd190;
+      4'b00_10: return 9'd359;
+      4'b00_11: return 9'd405;
+      4'b01_00: return 9'd130;
+      4'b01_01: return 9'd150;
+      4'b01_10: return 9'd282;
+      4'b01_11: return 9'd322;
+      4'b10_11: return 9'd288;
+      default: return 9'd152;
     endcase
   endfunction
 
+  // the same in every mode
   function automatic logic [6:0] fac_cells(input logic [1:0] mode);
-    return mode[1] ? 7'd52 : 7'd65;
+    return 7'd65;
   endfunction
 
 endpackage

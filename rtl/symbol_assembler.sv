@@ -24,13 +24,18 @@ module symbol_assembler
   output logic           busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     FRAME_WAIT,
     SLOT_WAIT,
     SYMBOL_START,
     CLASSIFY,
     CELL_WAIT,
     MAP,
+    PILOT_SLOPE,
+    PILOT_PHASE,
+    PILOT_FIRST,
+    PILOT_SECOND,
+    PILOT_THIRD,
     WRITE
   } state_t;
 
@@ -66,7 +71,6 @@ module symbol_assembler
   logic [15:0]      superframe_step;
   logic [4:0]       superframe_tone_count;
   logic [15:0][8:0] superframe_tones;
-  logic [13:0]      msc_limit;
 
   logic [1:0] mode;
   logic [1:0] occupancy;
@@ -75,46 +79,62 @@ module symbol_assembler
   assign occupancy = superframe_format[3:2];
   assign reader_format = superframe_format;
 
+  // MSC positions of the super frame before its dummy cells
+  logic [13:0] msc_limit;
+
+  assign msc_limit = 14'(3 * mux_frame_cells(mode, occupancy));
+
   // position
   logic [1:0]  frame;
   logic [4:0]  symbol;
   logic [8:0]  carrier;
-  logic [4:0]  gain_phase;
-  logic [4:0]  gain_first;
-  logic [6:0]  fac_count;
   logic [13:0] msc_count;
   logic        write_slot;
+
+  // carrier being written: a pilot's phase and power, or the cell
+  kind_t       carrier_kind;
+  logic [9:0]  carrier_phase;
+  logic        carrier_boost;
+  logic [15:0] store_in_phase;
+  logic [15:0] store_quadrature;
+
+  // store port, where the correction A of a new symbol starts at 0
+  assign store_address = {write_slot, !carrier[8], carrier[7:0]};
+  assign store_data = {store_in_phase, store_quadrature, 32'd0};
 
   // reserved tones of the symbol
   logic [15:0][8:0] tones;
   logic [15:0]      tone_enable;
 
   // carrier map
-  logic       used;
-  logic       pilot;
-  logic [1:0] pilot_phase;
-  logic       pilot_boost;
-  logic       fac_region;
-  logic       sdc_symbol;
-  logic [4:0] gain_period;
-  logic [4:0] gain_spacing;
-  logic [4:0] gain_start;
+  logic              used;
+  logic              pilot;
+  logic              gain_reference;
+  logic [9:0]        reference_phase;
+  logic              pilot_boost;
+  logic signed [5:0] pattern_position;
+  logic [7:0]        phase_z;
+  logic [9:0]        phase_w;
+  logic [9:0]        phase_q;
+  logic              fac;
+  logic              sdc_symbol;
 
   carrier_map u_carrier_map (
-    .mode         (mode),
-    .occupancy    (occupancy),
-    .symbol       (symbol),
-    .carrier      (carrier),
-    .gain_phase   (gain_phase),
-    .used         (used),
-    .pilot        (pilot),
-    .pilot_phase  (pilot_phase),
-    .pilot_boost  (pilot_boost),
-    .fac_region   (fac_region),
-    .sdc_symbol   (sdc_symbol),
-    .gain_period  (gain_period),
-    .gain_spacing (gain_spacing),
-    .gain_start   (gain_start)
+    .mode             (mode),
+    .occupancy        (occupancy),
+    .symbol           (symbol),
+    .carrier          (carrier),
+    .used             (used),
+    .pilot            (pilot),
+    .gain_reference   (gain_reference),
+    .reference_phase  (reference_phase),
+    .pilot_boost      (pilot_boost),
+    .pattern_position (pattern_position),
+    .phase_z          (phase_z),
+    .phase_w          (phase_w),
+    .phase_q          (phase_q),
+    .fac              (fac),
+    .sdc_symbol       (sdc_symbol)
   );
 
   logic tone_hit;
@@ -135,7 +155,7 @@ module symbol_assembler
       kind = tone_hit ? KIND_TONE : KIND_UNUSED;
     end else if (pilot) begin
       kind = KIND_PILOT;
-    end else if (fac_region & (fac_count < fac_cells(mode))) begin
+    end else if (fac) begin
       kind = KIND_FAC;
     end else if ((frame == 2'd0) & sdc_symbol) begin
       kind = KIND_SDC;
@@ -146,15 +166,25 @@ module symbol_assembler
     end
   end
 
+  // dummy cells alternate (1 + j) and (1 - j) at the inner level, from the first one of the super frame
+  logic       second_dummy;
+  logic [5:0] dummy_index;
+
+  assign second_dummy = msc_count[0] ^ msc_limit[0];
+
+  always_comb begin
+    if (superframe_format[1]) begin
+      dummy_index = second_dummy ? 6'd35 : 6'd36;
+    end else begin
+      dummy_index = second_dummy ? 6'd9 : 6'd10;
+    end
+  end
+
   // carrier value
-  kind_t       carrier_kind;
-  logic [1:0]  carrier_phase;
-  logic        carrier_boost;
   logic [5:0]  cell_index;
   logic [1:0]  constellation;
   logic [15:0] cell_in_phase;
   logic [15:0] cell_quadrature;
-  logic [15:0] pilot_amplitude;
   logic [15:0] in_phase;
   logic [15:0] quadrature;
 
@@ -167,13 +197,11 @@ module symbol_assembler
   end
 
   qam_mapper u_qam_mapper (
-    .index         ((carrier_kind == KIND_DUMMY) ? 6'd0 : cell_index),
+    .index         (cell_index),
     .constellation (constellation),
     .in_phase      (cell_in_phase),
     .quadrature    (cell_quadrature)
   );
-
-  assign pilot_amplitude = carrier_boost ? 16'd5793 : 16'd4096;
 
   always_comb begin
     case (carrier_kind)
@@ -185,16 +213,55 @@ module symbol_assembler
         in_phase = 16'h8000;
         quadrature = 16'h8000;
       end
-      KIND_PILOT: begin
-        in_phase = (carrier_phase[0] ^ carrier_phase[1]) ? -pilot_amplitude : pilot_amplitude;
-        quadrature = carrier_phase[1] ? -pilot_amplitude : pilot_amplitude;
-      end
       default: begin
         in_phase = cell_in_phase;
         quadrature = cell_quadrature;
       end
     endcase
   end
+
+  // gain reference phase 4 Z + p (W + p (1 + s) Q) modulo 1024 in two passes through one multiplier; a pilot
+  // holds p in the cell index register, which it does not use otherwise
+  logic [9:0] factor;
+  logic [9:0] product;
+  logic [9:0] addend;
+
+  assign factor = (state == PILOT_PHASE) ? carrier_phase : phase_q;
+  assign product = 10'(factor * cell_index[4:0]) - (cell_index[5] ? {factor[4:0], 5'd0} : 10'd0);
+
+  // power 2 starts its reads at phase - 128
+  always_comb begin
+    if (state == PILOT_PHASE) begin
+      addend = {phase_z[7:5] - {2'd0, !carrier_boost}, phase_z[4:0], 2'd0};
+    end else begin
+      addend = phase_w;
+    end
+  end
+
+  // pilot components from cosine reads in successive cycles, the phase register stepping between reads: power 2
+  // reads phase - 128, + 128 and - 384 (I = C(-128) + C(+128), Q = C(-384) + C(-128)) into one adder, and power 4
+  // reads phase and phase - 256
+  logic signed [13:0] cosine;
+  logic signed [15:0] term;
+  logic signed [15:0] partial;
+  logic signed [15:0] component;
+
+  pilot_table u_pilot_table (
+    .phase (carrier_phase),
+    .value (cosine)
+  );
+
+  assign term = carrier_boost ? {cosine[13], cosine, 1'b0} : {{2{cosine[13]}}, cosine};
+
+  always_comb begin
+    case (state)
+      PILOT_SECOND: partial = carrier_boost ? '0 : store_in_phase;
+      PILOT_THIRD: partial = store_quadrature;
+      default: partial = '0;
+    endcase
+  end
+
+  assign component = partial + term;
 
   // per-symbol set: the active one unless its frame format differs from the super frame's
   logic             same_format;
@@ -203,7 +270,6 @@ module symbol_assembler
   logic [15:0]      symbol_step;
   logic [4:0]       symbol_tone_count;
   logic [15:0][8:0] symbol_tones;
-  logic [4:0]       symbol_gain;
 
   assign same_format = frame_format(active_config.mode, active_config.occupancy,
                                      active_config.msc_qam, active_config.sdc_qam) == superframe_format;
@@ -212,7 +278,6 @@ module symbol_assembler
   assign symbol_step = same_format ? active_config.step : superframe_step;
   assign symbol_tone_count = same_format ? active_config.tone_count : superframe_tone_count;
   assign symbol_tones = same_format ? active_config.tones : superframe_tones;
-  assign symbol_gain = (symbol == 5'd0) ? gain_start : gain_first;
 
   logic last_carrier;
   logic last_symbol;
@@ -227,13 +292,9 @@ module symbol_assembler
     if (!rst_n) begin
       state <= FRAME_WAIT;
       superframe_format <= '0;
-      msc_limit <= '0;
       frame <= '0;
       symbol <= '0;
       carrier <= '0;
-      gain_phase <= '0;
-      gain_first <= '0;
-      fac_count <= '0;
       msc_count <= '0;
       write_slot <= 1'b0;
       tone_enable <= '0;
@@ -244,8 +305,8 @@ module symbol_assembler
       read_request <= 1'b0;
       read_kind <= TYPE_MSC;
       store_write <= 1'b0;
-      store_address <= '0;
-      store_data <= '0;
+      store_in_phase <= '0;
+      store_quadrature <= '0;
       slot_full <= '0;
       slot_config[0] <= '0;
       slot_config[1] <= '0;
@@ -258,14 +319,12 @@ module symbol_assembler
             if (queue_superframe) begin
               superframe_format <= frame_format(frame_config.mode, frame_config.occupancy,
                                                  frame_config.msc_qam, frame_config.sdc_qam);
-              msc_limit <= 14'(3 * mux_frame_cells(frame_config.mode, frame_config.occupancy));
               frame <= '0;
               msc_count <= '0;
             end else begin
               frame <= frame + 2'd1;
             end
             symbol <= '0;
-            fac_count <= '0;
             state <= SLOT_WAIT;
           end
         end
@@ -285,15 +344,17 @@ module symbol_assembler
             tone_enable[index] <= index < limit16(symbol_tone_count);
           end
           carrier <= 9'h100;
-          gain_phase <= symbol_gain;
-          gain_first <= symbol_gain;
           state <= CLASSIFY;
         end
         CLASSIFY: begin
           carrier_kind <= kind;
-          carrier_phase <= pilot_phase;
+          carrier_phase <= {reference_phase[9:7] - 3'd1, reference_phase[6:0]};
           carrier_boost <= pilot_boost;
           case (kind)
+            KIND_PILOT: begin
+              cell_index <= pattern_position;
+              state <= gain_reference ? PILOT_SLOPE : PILOT_FIRST;
+            end
             KIND_FAC: begin
               read_request <= 1'b1;
               read_kind <= TYPE_FAC;
@@ -309,6 +370,10 @@ module symbol_assembler
               read_kind <= TYPE_MSC;
               state <= CELL_WAIT;
             end
+            KIND_DUMMY: begin
+              cell_index <= dummy_index;
+              state <= MAP;
+            end
             default: begin
               state <= MAP;
             end
@@ -321,29 +386,53 @@ module symbol_assembler
           end
         end
         MAP: begin
-          store_address <= {write_slot, !carrier[8], carrier[7:0]};
-          store_data <= {in_phase, quadrature, 32'd0};
+          store_in_phase <= in_phase;
+          store_quadrature <= quadrature;
+          store_write <= 1'b1;
+          state <= WRITE;
+        end
+        PILOT_SLOPE: begin
+          carrier_phase <= product + addend;
+          state <= PILOT_PHASE;
+        end
+        PILOT_PHASE: begin
+          carrier_phase <= product + addend;
+          state <= PILOT_FIRST;
+        end
+        PILOT_FIRST: begin
+          carrier_phase[9:7] <= carrier_phase[9:7] + (carrier_boost ? 3'd6 : 3'd2);
+          store_in_phase <= component;
+          store_quadrature <= component;
+          state <= PILOT_SECOND;
+        end
+        PILOT_SECOND: begin
+          if (carrier_boost) begin
+            store_quadrature <= component;
+            store_write <= 1'b1;
+            state <= WRITE;
+          end else begin
+            carrier_phase[9:7] <= carrier_phase[9:7] + 3'd4;
+            store_in_phase <= component;
+            state <= PILOT_THIRD;
+          end
+        end
+        PILOT_THIRD: begin
+          store_quadrature <= component;
           store_write <= 1'b1;
           state <= WRITE;
         end
         default: begin
           if (store_ready) begin
             store_write <= 1'b0;
-            if (carrier_kind == KIND_FAC) begin
-              fac_count <= fac_count + 7'd1;
-            end
-            if (carrier_kind == KIND_MSC) begin
+            if ((carrier_kind == KIND_MSC) | (carrier_kind == KIND_DUMMY)) begin
               msc_count <= msc_count + 14'd1;
             end
             carrier <= carrier + 9'd1;
-            gain_phase <= (gain_phase == gain_period - 5'd1) ? 5'd0 : gain_phase + 5'd1;
             if (!last_carrier) begin
               state <= CLASSIFY;
             end else begin
               slot_full[write_slot] <= 1'b1;
               write_slot <= !write_slot;
-              gain_first <= (gain_first >= gain_spacing) ? gain_first - gain_spacing
-                                                         : gain_first + gain_period - gain_spacing;
               if (last_symbol) begin
                 state <= FRAME_WAIT;
               end else begin
