@@ -79,3 +79,19 @@ def test_frame_format_taken_at_super_frame_start():
     assert port.super_frames[0].config == MODE_D
     assert port.super_frames[1].config == mode_a
     assert len(port.super_frames[1].frames) == 1
+
+
+def test_coder_with_release_1_0_counts():
+    # release 1.0 counted 147 SDC cells, 52 FAC cells and 1,203 MSC cells a frame in mode D
+    def old_frame(frame, seed):
+        kinds = ([1] * 147 if frame == 0 else []) + [2] * 52 + [0] * 1203
+        indexes = np.random.default_rng(seed + frame).integers(0, 64, len(kinds))
+        return [((k << 6) | int(i), n == 0) for n, (k, i) in enumerate(zip(kinds, indexes))]
+
+    port = CellInput(MODE_D)
+    for super_frame in range(3):
+        for frame in range(3):
+            feed(port, old_frame(frame, 10 * super_frame))
+    assert port.framing_errors >= 3
+    assert not any(s.complete for s in port.super_frames)
+    assert all(len(s.frames) == 0 for s in port.super_frames)
