@@ -174,3 +174,68 @@ Second review
        is still present four cycles later, and the ring reset clears the
        request.
      - ``reset``, ``modes``
+
+Release 1.1
+-----------
+
+The change to the standard's frame structure (carrier map, pilot values,
+counts and dummy cells) was reviewed in the same way by one reviewer who had
+the requirements, the plan, the standard's figures and the released design.
+Ids count within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gain reference p counted at placed pilots is one step off after an
+       unused position: mode D, symbol 2, k = 3 gets p = -1 and phase 629
+       instead of p = 0 and 660, and every later gain reference of that
+       symbol follows.
+     - high
+     - p is the pattern position (k - k0 - n x) / (x y) at every position,
+       found by exact division in the carrier map.
+     - ``test_gain_references_around_dc_in_mode_d``,
+       ``test_gain_reference_phases``; ``make front-bench`` (every Z and W
+       entry of mode D)
+   * - R2
+     - A coder with release 1.0's counts (147 SDC cells in mode D against
+       152) sends a FAC cell where SDC is expected; every super frame is
+       dropped and no symbol leaves.
+     - high
+     - The coder changes with release 1.1. The interface description gives
+       the counts at the port and the integration notes say so.
+     - ``test_counts``, ``test_port_counts_match_interface``,
+       ``test_coder_with_release_1_0_counts``
+   * - R3
+     - A separate phase pipeline beside the assembler's carrier sequence
+       costs about 75 scan flops, most of the area margin, and must stall
+       with it.
+     - high
+     - The phase (one multiplier used twice), the reads of one quarter-wave
+       table and the sums run in the assembler's own states, within the
+       time a data cell waits for its cell.
+     - synthesis of the assembler alone (``runs/frame_structure_area.rst``)
+   * - R4
+     - The ECO revision's floorplan check reads the base's floorplan, so the
+       margin for the new logic is 13,400 um2 less the growth of the base's
+       cells in repair, not the ECO's cells.
+     - low
+     - The budget is taken from release 1.0's measured figures.
+     - ``make floorplan-check`` on both revisions in the release run
+   * - R5
+     - With the same runs and time budget the top-level bench stops by
+       symbol 4 in mode B and 3 in mode C, so part of the new tables, the
+       second dummy cell and the 16-QAM dummy cells are never simulated at
+       the top.
+     - low
+     - The front unit bench (interleaver, assembler and symbol store against
+       the model over two super frames of every mode and occupancy) is a
+       gate in make and CI and prints what it reached.
+     - ``make front-bench``
+
