@@ -220,7 +220,7 @@ early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
 
 # every stage from the sources, then the sign-off of both revisions, each in both modes, side by side, and then the
-# project's own checks on each; the command's verdicts are kept for the exit status
+# project's own checks on each and the front unit bench; the command's verdicts are kept for the exit status
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES) \
          eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views
@@ -230,7 +230,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
 	    echo $$? > $(ECO_BUILD)/signoff_status; wait
 	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log
 	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare CLOCK_REPORT_STAGE=8_route
-	$(MAKE) eco-checks eco-paths
+	$(MAKE) eco-checks eco-paths front-bench
 	exit $$(( $$(cat $(BUILD)/signoff_status) | $$(cat $(ECO_BUILD)/signoff_status) ))
 
 # the placed netlist against the RTL
@@ -329,6 +329,12 @@ eco-paths:
 eco-unit: eco-source
 	$(ECO_SOURCE)/tests/unit/clip_run.sh
 	$(ECO_SOURCE)/tests/unit/clip_run.sh eco
+
+# interleaver, assembler and symbol store against the model, with the reach of the frame structure's tables
+.PHONY: front-bench
+FRONT_BUILD ?= build/unit/front
+front-bench:
+	FRONT_BUILD=$(FRONT_BUILD) tests/unit/front_run.sh
 
 # the ECO netlist against the patched RTL
 eco-equivalence: $(ECO_FINAL)/$(DESIGN_NAME).odb

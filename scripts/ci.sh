@@ -33,6 +33,7 @@ signoff_verdict() {
 mkdir -p build/ci
 
 step model python3 tests/model/run.py
+step front make front-bench
 step function signoff_verdict build/ci/function.log signoff/lagan_mod.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}"
 step place make place
 step floorplan make floorplan-check

@@ -11,7 +11,7 @@ sources=(
   "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   rtl/sram_2048x64.sv rtl/sram_1024x64.sv rtl/symbol_store.sv
-  rtl/interleave_permutation.sv rtl/carrier_map.sv rtl/qam_mapper.sv
+  rtl/interleave_permutation.sv rtl/carrier_map.sv rtl/pilot_table.sv rtl/qam_mapper.sv
   rtl/cell_input.sv rtl/cell_interleaver.sv rtl/symbol_assembler.sv
   tests/unit/front_group.sv tests/unit/front_tb.sv
 )
@@ -35,12 +35,14 @@ runs=(
 
 { echo "+define+FUNCTIONAL"; printf '%s\n' "${sources[@]}"; } > "$out/files.f"
 
+rm -f "$out"/*.reach
 failed=0
 passed=0
 for run in "${runs[@]}"; do
   read -r simulator case seed options <<< "$run"
   stimulus="$out/$case-$seed.txt"
   log="$out/$case-$seed.log"
+  start=$SECONDS
   python3 tests/unit/front_vectors.py generate "$case" "$stimulus" --seed "$seed"
   if [ "$simulator" = verilator ]; then
     command=("$out/obj/front_tb" +verilator+rand+reset+2 +verilator+seed+"$seed")
@@ -50,14 +52,24 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   if "${command[@]}" +stimulus="$stimulus" +log="$log" +seed="$seed" $options > "$out/$case-$seed.sim" 2>&1 \
      && grep -q "front_tb: .* 0 errors" "$out/$case-$seed.sim" \
-     && python3 tests/unit/front_vectors.py check "$stimulus" "$log" > "$out/$case-$seed.check" 2>&1; then
+     && python3 tests/unit/front_vectors.py check "$stimulus" "$log" --reach "$out/$case-$seed.reach" \
+          > "$out/$case-$seed.check" 2>&1; then
     passed=$((passed + 1))
-    echo "pass $run: $(tail -1 "$out/$case-$seed.check")"
+    echo "pass $run: $(tail -1 "$out/$case-$seed.check"), $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
-    echo "FAIL $run"
-    tail -5 "$out/$case-$seed.sim" "$out/$case-$seed.check" 2>/dev/null || true
+    echo "FAIL $run, $((SECONDS - start)) s"
+    tail -5 "$out/$case-$seed.sim" 2>/dev/null || true
+    grep -m 1 -A 7 '^FAIL' "$out/$case-$seed.check" 2>/dev/null && echo "(the rest in $out/$case-$seed.check)" || true
   fi
 done
+
+# targets reached over all runs, from the carriers that the check passed
+if python3 tests/unit/front_vectors.py reach "$out"/*.reach; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAIL reach"
+fi
 echo "front: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -142,6 +142,10 @@ module front_tb;
   longint  cycle = 0;
   longint  last_progress = 0;
 
+  // store writes of the symbol in each slot
+  bit [511:0] written [2];
+  bit [1:0]   full_seen = '0;
+
   task automatic fail(input string message);
     $display("ERROR at cycle %0d: %s", cycle, message);
     errors++;
@@ -261,6 +265,9 @@ module front_tb;
     config_valid = 1'b0;
     config_update = 1'b0;
     engine_reset();
+    written[0] = '0;
+    written[1] = '0;
+    full_seen = '0;
     repeat (3) begin
       @(negedge clk);
       cycle++;
@@ -426,6 +433,27 @@ module front_tb;
     end
   endtask
 
+  // each carrier written once per symbol; a mask read holds the write back, so this follows engine_step and reads
+  // its mask_enable, because the store's ready has not followed the blocking assignment yet
+  task automatic write_step();
+    if (assemble_write && !mask_enable) begin
+      if (written[assemble_address[9]][assemble_address[8:0]]) begin
+        fail($sformatf("carrier %0d of slot %0d written twice", int'(assemble_address[8:0]) - 256,
+                       assemble_address[9]));
+      end
+      written[assemble_address[9]][assemble_address[8:0]] = 1'b1;
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_full[slot] && !full_seen[slot]) begin
+        if (written[slot] != '1) begin
+          fail($sformatf("slot %0d full with %0d carriers written", slot, $countones(written[slot])));
+        end
+        written[slot] = '0;
+      end
+    end
+    full_seen = slot_full;
+  endtask
+
   initial begin
     int file;
     string line;
@@ -460,6 +488,7 @@ module front_tb;
         check_step();
         engine_step();
         coder_step();
+        write_step();
         if (draining) begin
           if (!front_busy && slot_full == '0 && engine_state == ENGINE_IDLE && !cell_valid) begin
             idle_cycles++;

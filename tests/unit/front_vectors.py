@@ -1,4 +1,6 @@
 import argparse
+import json
+import math
 import random
 import sys
 from pathlib import Path
@@ -8,9 +10,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 from model.assembler import assemble  # noqa: E402
 from model.config import Config  # noqa: E402
 from model.framing import TYPE_FAC, TYPE_MSC, TYPE_SDC  # noqa: E402
-from model.tables import DC_CARRIERS, FREQUENCY_CARRIERS, carrier_map, carrier_range  # noqa: E402
+from model.tables import (BOOSTED_CARRIERS, CARRIERS, DC_CARRIERS, FAC, FAC_POSITIONS,  # noqa: E402
+                          FREQUENCY_REFERENCES, GAIN, GAIN_PATTERN, GAIN_Z, MSC, carrier_map,
+                          carrier_range, gain_position)
 
 STORE_WORDS = 512
+CONFIGURATIONS = [(mode, occupancy) for mode in range(2) for occupancy in range(4)] + [(2, 3), (3, 3)]
 
 
 def config_word(config):
@@ -46,7 +51,7 @@ def config_from_word(text):
 def tone_choices(rng, mode, occupancy):
     low, high = carrier_range(mode, occupancy)
     unused = [k for k in range(-256, 256) if k < low or k > high or k in DC_CARRIERS[mode]]
-    pilots = [f for f in FREQUENCY_CARRIERS[mode] if low <= f <= high]
+    pilots = [k for k, _ in FREQUENCY_REFERENCES[mode] if low <= k <= high]
     used = [k for k in range(low, high + 1) if k not in DC_CARRIERS[mode]]
     tones = []
     for _ in range(16):
@@ -135,8 +140,10 @@ def modes_case(seed):
     rng = random.Random(seed)
     stimulus = Stimulus(rng)
     combos = [(m, o) for m in range(2) for o in range(4)] + [(2, rng.randrange(4)), (3, rng.randrange(4))]
-    for mode, occupancy in combos:
-        config = random_config(rng, mode, occupancy)
+    for number, (mode, occupancy) in enumerate(combos):
+        # the MSC constellation alternates and swaps with the seed, so that the two dummy cells of A 1, B 0 and B 3
+        # come at both constellations in each run
+        config = random_config(rng, mode, occupancy, msc_qam=(number + seed) % 2)
         stimulus.reset(config)
         stimulus.cells(garbage(rng, 7))
         frames = super_frame(rng, config) + super_frame(rng, config)
@@ -296,11 +303,94 @@ def to_word(i_value, q_value):
     return ((i_value & 0xFFFF) << 48) | ((q_value & 0xFFFF) << 32)
 
 
-def check(stimulus_path, log_path):
+def from_word(word):
+    i_value, q_value = (word >> 48) & 0xFFFF, (word >> 32) & 0xFFFF
+    return i_value - ((i_value & 0x8000) << 1), q_value - ((q_value & 0x8000) << 1)
+
+
+# reach, from the symbols that matched
+
+MODE_NAMES = "ABCD"
+CLASS_NAMES = ("unused", "frequency", "time", "gain", "FAC", "SDC", "MSC")
+PILOT_RADIUS = {2: 4096 * math.sqrt(2), 4: 8192}
+DUMMY_LEVEL = {64: 632, 16: 1295}
+
+
+def reach_targets():
+    return {
+        "zw": {(mode, n, m) for mode in range(4) for n, row in enumerate(GAIN_Z[mode]) for m in range(len(row))},
+        "fac": {(mode, symbol, carrier) for mode in range(4) for symbol, carrier in FAC_POSITIONS[mode]},
+        "boosted": {(mode, occupancy, carrier) for mode, occupancy in CONFIGURATIONS
+                    for carrier in BOOSTED_CARRIERS[mode][occupancy]},
+        "dummy": {(constellation, number) for constellation in (64, 16) for number in range(2)},
+    }
+
+
+def target_name(kind, target):
+    if kind == "zw":
+        return f"{MODE_NAMES[target[0]]} n={target[1]} m={target[2]}"
+    if kind == "fac":
+        return f"{MODE_NAMES[target[0]]} s={target[1]} k={target[2]}"
+    if kind == "boosted":
+        return f"{MODE_NAMES[target[0]]} {target[1]} k={target[2]}"
+    return f"{target[0]}-QAM ({'1 + j' if target[1] == 0 else '1 - j'})"
+
+
+def dummy_number(layout, frame, symbol, column):
+    kind = layout.classes[frame, symbol, column]
+    number = int(layout.cell[frame, symbol, column])
+    if kind != MSC or number < 3 * layout.mux_cells:
+        return None
+    return number - 3 * layout.mux_cells
+
+
+def reach_symbol(reached, super_frame, symbol, store):
+    mode, occupancy, msc_qam, _ = super_frame.frame_format
+    layout = super_frame.carrier_map
+    frame, row = symbol.frame, symbol.symbol
+    _, y, _, _ = GAIN_PATTERN[mode]
+    constellation = 64 if msc_qam else 16
+    for column, carrier in enumerate(CARRIERS.tolist()):
+        i_value, q_value = from_word(store[column])
+        kind = layout.classes[frame, row, column]
+        if kind == GAIN:
+            power = int(layout.power[frame, row, column])
+            if abs(math.hypot(i_value, q_value) - PILOT_RADIUS[power]) > 2:
+                continue
+            if gain_position(mode, row, carrier) != 0:
+                reached["zw"].add((mode, row % y, row // y))
+            if power == 4:
+                reached["boosted"].add((mode, occupancy, carrier))
+        elif kind == FAC:
+            if abs(i_value) == abs(q_value) == 2896:
+                reached["fac"].add((mode, row, carrier))
+        elif kind == MSC:
+            number = dummy_number(layout, frame, row, column)
+            level = DUMMY_LEVEL[constellation]
+            if number is not None and (i_value, q_value) == (level, level if number == 0 else -level):
+                reached["dummy"].add((constellation, number))
+
+
+def describe_difference(super_frame, symbol, store, want, bad):
+    mode, occupancy, msc_qam, sdc_qam = super_frame.frame_format
+    layout = super_frame.carrier_map
+    lines = [f"  mode {MODE_NAMES[mode]} occupancy {occupancy}, MSC {64 if msc_qam else 16}-QAM, "
+             f"SDC {16 if sdc_qam else 4}-QAM"]
+    for column in bad[:6]:
+        kind = CLASS_NAMES[layout.classes[symbol.frame, symbol.symbol, column]]
+        if dummy_number(layout, symbol.frame, symbol.symbol, column) is not None:
+            kind = "dummy"
+        lines.append(f"  k={column - 256} ({kind}, cell {layout.cell[symbol.frame, symbol.symbol, column]}): "
+                     f"seen {from_word(store[column])}, want {from_word(want[column])}")
+    return "\n".join(lines)
+
+
+def check(stimulus_path, log_path, reach_path=None):
     expected_sessions = parse_stimulus(stimulus_path)
     observed_sessions = parse_log(log_path)
     failures = 0
     checked_symbols = 0
+    reached = {kind: set() for kind in reach_targets()}
     if len(expected_sessions) != len(observed_sessions):
         print(f"FAIL sessions: stimulus {len(expected_sessions)}, log {len(observed_sessions)}")
         return 1
@@ -326,6 +416,7 @@ def check(stimulus_path, log_path):
             failures += 1
         for index, ((fields, store), symbol) in enumerate(zip(rtl, symbols)):
             config = symbol.config
+            super_frame = port.super_frames[symbol.super_frame]
             want_fields = [config.mode, config.iterations, config.threshold, config.step]
             want = [to_word(int(symbol.values[0, k]), int(symbol.values[1, k])) for k in range(STORE_WORDS)]
             bad = [k for k in range(STORE_WORDS) if store[k] != want[k]]
@@ -334,14 +425,34 @@ def check(stimulus_path, log_path):
                 if failures <= 10:
                     print(f"FAIL session {number} symbol {index} (super frame {symbol.super_frame}, "
                           f"frame {symbol.frame}, symbol {symbol.symbol}): fields {fields} want {want_fields}, "
-                          f"{len(bad)} words differ" +
-                          (f", first k={bad[0] - 256}: {store[bad[0]]:016x} want {want[bad[0]]:016x}" if bad else ""))
+                          f"{len(bad)} words differ")
+                    if bad:
+                        print(describe_difference(super_frame, symbol, store, want, bad))
+            else:
+                reach_symbol(reached, super_frame, symbol, store)
             checked_symbols += 1
         print(f"session {number}: {len(cells)} cells, {len(rtl)} symbols checked, "
               f"{observed['errors']} framing errors, {len(updates)} sets"
               + ("" if observed["drained"] else ", cut by reset"))
+    if reach_path:
+        Path(reach_path).write_text(json.dumps({kind: sorted(items) for kind, items in reached.items()}))
     print(f"{checked_symbols} symbols, {failures} failures")
     return 1 if failures else 0
+
+
+def reach(paths):
+    reached = {kind: set() for kind in reach_targets()}
+    for path in paths:
+        for kind, items in json.loads(Path(path).read_text()).items():
+            reached[kind].update(tuple(item) for item in items)
+    short = 0
+    for kind, targets in reach_targets().items():
+        missing = sorted(targets - reached[kind])
+        print(f"reach {kind} {len(targets) - len(missing)}/{len(targets)}"
+              + (", missing " + ", ".join(target_name(kind, t) for t in missing[:8])
+                 + (" and more" if len(missing) > 8 else "") if missing else ""))
+        short += bool(missing)
+    return 1 if short else 0
 
 
 def main():
@@ -354,11 +465,16 @@ def main():
     check_command = commands.add_parser("check")
     check_command.add_argument("stimulus")
     check_command.add_argument("log")
+    check_command.add_argument("--reach")
+    reach_command = commands.add_parser("reach")
+    reach_command.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     if arguments.command == "generate":
         CASES[arguments.case](arguments.seed).write(arguments.output)
         return 0
-    return check(arguments.stimulus, arguments.log)
+    if arguments.command == "reach":
+        return reach(arguments.files)
+    return check(arguments.stimulus, arguments.log, arguments.reach)
 
 
 if __name__ == "__main__":
