@@ -50,3 +50,37 @@ the first output sample on.
    * - patched copy, ``floor_enable`` set
      - difference at cycle 1,439,641 on ``iq_data``
      - TRACE FAIL, as intended
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function on purpose (the standard's frame
+structure), so its RTL sets a new baseline: commit 079d414, the RTL of
+release 1.1 at its freeze, now in ``runs/trace_baseline.txt``. The stall
+loop is unchanged: ``git diff 1436e1c 079d414`` touches only
+``carrier_map.sv``, ``symbol_assembler.sv``, ``lagan_pkg.sv`` and the new
+``pilot_table.sv``, none of the FFT engine's files (``fft_engine.sv``,
+``fft_address.sv``, ``fft_butterfly.sv``, ``fft_pair_order.sv``) or the
+sequencer.
+
+The 1.0 and 1.1 traces differ by design. Run on release 1.1's workload
+case, whose coder sends the standard's counts, the 1.0 RTL takes every cell
+but frames none of them (it expects 147 SDC and 52 FAC cells in mode D), so
+it never sends a symbol, while the 1.1 RTL sends its first at cycle
+1,439,682. The cell port agrees up to there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (working tree of release 1.1)
+     - Compared
+     - Result
+   * - against the 1.0 baseline, 56a1586
+       (``scripts/trace_compare.py 56a1586``)
+     - difference at cycle 1,439,682 on ``iq_valid`` (baseline 0, working
+       tree 1) and on ``iq_data``
+     - TRACE FAIL, as intended
+   * - against the new baseline, 079d414 (``make trace-compare``)
+     - 2,898,028 cycles
+     - TRACE PASS
+
