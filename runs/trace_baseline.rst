@@ -64,10 +64,9 @@ loop is unchanged: ``git diff 1436e1c 079d414`` touches only
 sequencer.
 
 The 1.0 and 1.1 traces differ by design. Run on release 1.1's workload
-case, whose coder sends the standard's counts, the 1.0 RTL takes every cell
-but frames none of them (it expects 147 SDC and 52 FAC cells in mode D), so
-it never sends a symbol, while the 1.1 RTL sends its first at cycle
-1,439,682. The cell port agrees up to there.
+case, whose coder sends the standard's counts, the 1.0 RTL (which expects
+147 SDC and 52 FAC cells in mode D) sends no symbol, while the 1.1 RTL sends
+its first at cycle 1,439,682. ``cell_ready`` agrees up to there.
 
 .. list-table::
    :header-rows: 1
