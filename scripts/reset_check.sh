@@ -46,7 +46,9 @@ list=$work/files.f
 
 log=$work/run.log
 start=$(date +%s)
-tools/simulate.sh "$list" reset_harness > "$log" 2>&1 || true
+# the workload case's cells, as many as the case holds
+cells=$(wc -l < tests/cases/workload/cells.txt)
+tools/simulate.sh "$list" reset_harness +cells="$cells" > "$log" 2>&1 || true
 grep -E '^(unknown|cycles checked|outputs)' "$log" || tail -20 "$log"
 echo "$kind simulated in $(( $(date +%s) - start )) s, log $log"
 
