@@ -260,7 +260,7 @@ index f218c99..deed6f0 100644
  
    tone_mask u_tone_mask (
 diff --git a/rtl/lagan_pkg.sv b/rtl/lagan_pkg.sv
-index a7e3cf3..6e13b16 100644
+index 4dc7c96..55ca8d7 100644
 --- a/rtl/lagan_pkg.sv
 +++ b/rtl/lagan_pkg.sv
 @@ -2,6 +2,7 @@ package lagan_pkg;
@@ -316,7 +316,7 @@ index a6ab049..fd49cfd 100644
      result.step = bits[79:64];
      result.tone_count = bits[84:80];
 diff --git a/rtl/symbol_assembler.sv b/rtl/symbol_assembler.sv
-index 8d642e6..a2c387e 100644
+index 161898a..6c67381 100644
 --- a/rtl/symbol_assembler.sv
 +++ b/rtl/symbol_assembler.sv
 @@ -20,6 +20,7 @@ module symbol_assembler
@@ -327,7 +327,7 @@ index 8d642e6..a2c387e 100644
    input  logic [1:0]     slot_release,
    output logic           busy
  );
-@@ -62,6 +63,7 @@ module symbol_assembler
+@@ -67,6 +68,7 @@ module symbol_assembler
    // super frame being assembled: format reset, the rest taken with it
    logic [5:0]       superframe_format;
    logic [4:0]       superframe_iterations;
@@ -335,7 +335,7 @@ index 8d642e6..a2c387e 100644
    logic [14:0]      superframe_threshold;
    logic [15:0]      superframe_step;
    logic [4:0]       superframe_tone_count;
-@@ -199,6 +201,7 @@ module symbol_assembler
+@@ -266,6 +268,7 @@ module symbol_assembler
    // per-symbol set: the active one unless its frame format differs from the super frame's
    logic             same_format;
    logic [4:0]       symbol_iterations;
@@ -343,7 +343,7 @@ index 8d642e6..a2c387e 100644
    logic [14:0]      symbol_threshold;
    logic [15:0]      symbol_step;
    logic [4:0]       symbol_tone_count;
-@@ -208,6 +211,7 @@ module symbol_assembler
+@@ -274,6 +277,7 @@ module symbol_assembler
    assign same_format = frame_format(active_config.mode, active_config.occupancy,
                                       active_config.msc_qam, active_config.sdc_qam) == superframe_format;
    assign symbol_iterations = same_format ? active_config.iterations : superframe_iterations;
@@ -351,7 +351,7 @@ index 8d642e6..a2c387e 100644
    assign symbol_threshold = same_format ? active_config.threshold : superframe_threshold;
    assign symbol_step = same_format ? active_config.step : superframe_step;
    assign symbol_tone_count = same_format ? active_config.tone_count : superframe_tone_count;
-@@ -249,6 +253,7 @@ module symbol_assembler
+@@ -310,6 +314,7 @@ module symbol_assembler
        slot_full <= '0;
        slot_config[0] <= '0;
        slot_config[1] <= '0;
@@ -359,7 +359,7 @@ index 8d642e6..a2c387e 100644
      end else begin
        read_request <= 1'b0;
        slot_full <= slot_full & ~slot_release;
-@@ -281,6 +286,7 @@ module symbol_assembler
+@@ -340,6 +345,7 @@ module symbol_assembler
              threshold: symbol_threshold,
              step: symbol_step
            };
@@ -367,7 +367,7 @@ index 8d642e6..a2c387e 100644
            for (int index = 0; index < 16; index++) begin
              tone_enable[index] <= index < limit16(symbol_tone_count);
            end
-@@ -361,6 +367,7 @@ module symbol_assembler
+@@ -450,6 +456,7 @@ module symbol_assembler
    always_ff @(posedge clk) begin
      if (frame_taken & queue_superframe) begin
        superframe_iterations <= frame_config.iterations;
