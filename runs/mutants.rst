@@ -54,3 +54,29 @@ command could not prove that itself.
 After the new tests the run gives 27 of 30 caught overall and 18 of 20 in
 control logic (460 s with six cores). Each new test was seen to fail on a
 scratch copy of the RTL carrying its mutant and to pass on the real RTL.
+
+Release 1.1
+-----------
+
+The first sign-off of release 1.1 (``runs/base_1_1.rst``) drew 30 mutants
+from the new RTL and left six survivors in the base: the five above, under
+new numbers (9, 18, 19, 99, 105), and one new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Place
+     - Outcome
+   * - 6
+     - ``carrier_map``: carrier bit 6 stuck at 0 in ``carrier[6:0] <=
+       7'd57`` of mode C's FAC pattern
+     - caught by ``modes``: carriers 64 to 69 then pass the bound, and
+       carrier 65 of symbol 7 becomes a FAC cell; ``modes`` stopped mode C
+       at symbol 3 and now runs it to symbol 7. On a scratch copy with the
+       mutant the run fails at symbol 31 (mode C's eighth), and it passes
+       on the RTL.
+
+The ECO revision's draw left the same six (its numbers 6, 8, 18, 19, 99,
+105). With the longer ``modes`` run the release run's counts are in
+``runs/release_1_1.rst``.
