@@ -1,4 +1,6 @@
 import math
+import re
+from pathlib import Path
 
 import numpy as np
 
@@ -76,3 +78,12 @@ def test_pilot_levels_differ_from_outer_levels():
     assert not every & set(OUTER_LEVELS), every & set(OUTER_LEVELS)
     assert min(abs(v - level) for v in every for level in OUTER_LEVELS) >= 2
     assert abs(TONE_MARKER) not in every and max(every) == 8192
+
+
+def test_rtl_cosine_table():
+    # every entry of the RTL's quarter-wave table against the model's
+    text = (Path(__file__).resolve().parents[2] / "rtl" / "pilot_table.sv").read_text()
+    entries = {int(index): int(value) for index, value in re.findall(r"8'd(\d+): quarter = 13'd(\d+);", text)}
+    assert sorted(entries) == list(range(256))
+    for index, value in entries.items():
+        assert value == COSINE_TABLE[index], (index, value)
