@@ -30,6 +30,12 @@ each layout. Either revision drops into the same place in the chip. The
 interface description gives the one functional difference, CONTROL bit 11
 (``floor_enable``).
 
+Release 1.1 builds both revisions on the DRM30 frame structure and replaces
+release 1.0 in the same footprint. The outline, pins, SRAM places, grid and
+LEF views are those of release 1.0; the GDS, netlists, Liberty and SPEF
+views are new, and the coder block must send the standard's cell counts
+(Coder, below).
+
 Outline and pins
 ----------------
 
