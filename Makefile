@@ -42,6 +42,9 @@ OUTLINE_CELL_AREA ?=
 export OUTLINE_CELL_AREA
 export OUTLINE_FILE ?= $(or $(wildcard flow/$(DESIGN_NAME).outline.tcl),$(BUILD)/outline.tcl)
 
+# the pins are placed by interface until a release freezes them in flow/$(DESIGN_NAME).pins.tcl
+export PIN_FILE ?= $(wildcard flow/$(DESIGN_NAME).pins.tcl)
+
 OPENROAD = openroad -no_init -no_splash -exit
 GDS_MERGE = klayout -zz -r
 
@@ -103,7 +106,7 @@ $(BUILD)/outline.tcl: $(STAMPS)/outline
 
 # floorplan: outline, macros, pins and the scan swap
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(OUTLINE_FILE) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(OUTLINE_FILE) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),MACRO_PLACE_HALO MACRO_ROW_GAP COLUMN_GAPS PIN_COLUMN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V SCAN_SWAP SCAN_ENABLE_PORT CLOCK_GATE_CELL TIELO_CELL_AND_PORT LEF_FILES LIB_FILES)
+	$(call stamp,$(SYNTH_NETLIST) $(OUTLINE_FILE) $(PIN_FILE) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),MACRO_PLACE_HALO MACRO_ROW_GAP COLUMN_GAPS PIN_COLUMN_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V SCAN_SWAP SCAN_ENABLE_PORT CLOCK_GATE_CELL TIELO_CELL_AND_PORT LEF_FILES LIB_FILES)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	NETLIST=$(SYNTH_NETLIST) OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) $(call layout_step,flow/floorplan.tcl,2_floorplan)

@@ -20,21 +20,25 @@ foreach {path master column row} $column_macros {
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# pins by interface
-set core [[ord::get_db_block] getCoreArea]
-set die [[ord::get_db_block] getDieArea]
-set pin_column_east [expr {[ord::dbu_to_microns [$core xMin]] + $::env(PIN_COLUMN_WIDTH)}]
-lassign [column_span 5] converter_west converter_east channel_bottom channel_top
-set strobe_bottom [expr {$channel_bottom + $halo_y}]
-set strobe_top [expr {$channel_top - $halo_y}]
-set_io_pin_constraint -pin_names {clk rst_n ring_clk ring_rst_n ring_in ring_out ring_shift ring_update test_mode scan_en scan_in[*] scan_out[*]} \
-    -region left:*
-set_io_pin_constraint -pin_names {cell_valid cell_ready cell_data[*] cell_frame} -region top:0-$pin_column_east
-set_io_pin_constraint -pin_names {cell_data[*]} -group -order
-set_io_pin_constraint -pin_names {iq_valid iq_ready iq_data[*]} -region bottom:$converter_west-$converter_east
-set_io_pin_constraint -pin_names {iq_data[*]} -group -order
-set_io_pin_constraint -pin_names {sym_strobe} -region right:$strobe_bottom-$strobe_top
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# pins: where the release that froze them put them, else by interface
+if {$::env(PIN_FILE) ne ""} {
+    source $::env(PIN_FILE)
+} else {
+    set core [[ord::get_db_block] getCoreArea]
+    set die [[ord::get_db_block] getDieArea]
+    set pin_column_east [expr {[ord::dbu_to_microns [$core xMin]] + $::env(PIN_COLUMN_WIDTH)}]
+    lassign [column_span 5] converter_west converter_east channel_bottom channel_top
+    set strobe_bottom [expr {$channel_bottom + $halo_y}]
+    set strobe_top [expr {$channel_top - $halo_y}]
+    set_io_pin_constraint -pin_names {clk rst_n ring_clk ring_rst_n ring_in ring_out ring_shift ring_update test_mode scan_en scan_in[*] scan_out[*]} \
+        -region left:*
+    set_io_pin_constraint -pin_names {cell_valid cell_ready cell_data[*] cell_frame} -region top:0-$pin_column_east
+    set_io_pin_constraint -pin_names {cell_data[*]} -group -order
+    set_io_pin_constraint -pin_names {iq_valid iq_ready iq_data[*]} -region bottom:$converter_west-$converter_east
+    set_io_pin_constraint -pin_names {iq_data[*]} -group -order
+    set_io_pin_constraint -pin_names {sym_strobe} -region right:$strobe_bottom-$strobe_top
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+}
 
 source flow/scan.tcl
 
