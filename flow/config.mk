@@ -91,7 +91,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export GRT_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0
 export MIN_CLOCK_TRUNK_LAYER = Metal4
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# a net from the clip unit's noise register to the bank write multiplexers came out of detailed routing at
+# 334.7 fF against the 300 fF limit with 20%, so load repair keeps 30% in hand
+export CAP_MARGIN = 30
 export ANTENNA_DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 
