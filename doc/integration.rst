@@ -31,17 +31,19 @@ interface description gives the one functional difference, CONTROL bit 11
 (``floor_enable``).
 
 Release 1.1 builds both revisions on the DRM30 frame structure and replaces
-release 1.0 in the same footprint. The outline, pins, SRAM places, grid and
-LEF views are those of release 1.0; the GDS, netlists, Liberty and SPEF
-views are new, and the coder block must send the standard's cell counts
-(Coder, below).
+release 1.0 in the same footprint. The outline, the pin shapes, the SRAM
+places and the grid are those of release 1.0, and its LEF views keep 1.0's
+size and pins; their antenna figures and obstructions, and the GDS,
+netlists, Liberty and SPEF views, are new. The coder block must send the
+standard's cell counts (Coder, below).
 
 Outline and pins
 ----------------
 
 The outline is 3926.88 x 1065.96 um (3.68:1), fixed at RTL freeze.
 Signal pins are on Metal2 on the north and south edges and on Metal3 on the
-east and west edges.
+east and west edges. Their places are those of release 1.0, which the
+layout of every later release takes from ``flow/lagan_mod.pins.tcl``.
 
 .. list-table::
    :header-rows: 1

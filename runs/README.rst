@@ -5,21 +5,26 @@ Each run that decided something has a record in this folder. Slack is the worst 
 at the slow corner and hold at the fast corner, on the parasitics of the stage reached (extracted by sign-off
 for a routed layout). Area is the standard-cell area in um2, macros left out.
 
-=======================  =================  ==================  =====  ========  ====================  ============  =======
-Run                      Stage reached      WNS (worst setup)   TNS    Hold      Overflow              DRC           Area
-=======================  =================  ==================  =====  ========  ====================  ============  =======
-``first_synthesis``      global placement   0 (+1.073)          0      not run   not run               not run       770,224
-``clock_tree``           clock tree         0 (+1.156)          0      +0.100    not run               not run       864,159
-``column_gap``           global route       0 (+1.288)          0      +0.101    1,288 tracks, then 0  0 (trial)     868,024
-``first_gds``            GDS                0 (+1.439)          0      +0.074    0                     0             861,704
-``first_signoff``        sign-off           0 (+1.439)          0      +0.074    0                     0             861,704
-``signoff_pass``         sign-off           0 (+1.457)          0      +0.071    0                     0             866,389
-``hold_cells``           sign-off timing    0 (+1.257)          0      +0.046    0                     not run       851,170
-``base_closure``         sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
-``eco``                  sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,816
-``release_1_0`` base     sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
-``release_1_0`` ECO      sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,816
-=======================  =================  ==================  =====  ========  ====================  ============  =======
+=========================  =================  ==================  =====  ========  ====================  ============  =======
+Run                        Stage reached      WNS (worst setup)   TNS    Hold      Overflow              DRC           Area
+=========================  =================  ==================  =====  ========  ====================  ============  =======
+``first_synthesis``        global placement   0 (+1.073)          0      not run   not run               not run       770,224
+``clock_tree``             clock tree         0 (+1.156)          0      +0.100    not run               not run       864,159
+``column_gap``             global route       0 (+1.288)          0      +0.101    1,288 tracks, then 0  0 (trial)     868,024
+``first_gds``              GDS                0 (+1.439)          0      +0.074    0                     0             861,704
+``first_signoff``          sign-off           0 (+1.439)          0      +0.074    0                     0             861,704
+``signoff_pass``           sign-off           0 (+1.457)          0      +0.071    0                     0             866,389
+``hold_cells``             sign-off timing    0 (+1.257)          0      +0.046    0                     not run       851,170
+``base_closure``           sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
+``eco``                    sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,816
+``release_1_0`` base       sign-off           0 (+1.257)          0      +0.046    0                     0             851,170
+``release_1_0`` ECO        sign-off           0 (+1.043)          0      +0.051    0 (incremental)       0             855,816
+``frame_structure_area``   global placement   not run             -      not run   not run               not run       771,414
+``base_1_1``               sign-off           0 (+0.775)          0      +0.003    0                     0             866,998
+``eco_1_1``                sign-off           0 (+0.775)          0      +0.003    0 (incremental)       0             871,592
+``release_1_1`` base       sign-off           0 (+1.242)          0      +0.082    0                     0             864,228
+``release_1_1`` ECO        sign-off           0 (+1.248)          0      +0.082    0 (incremental)       0             868,954
+=========================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
 scan swap without the buffers of synthesis. ``clock_tree`` and ``column_gap`` ran on the outline before the gap
@@ -33,6 +38,14 @@ database, signed off at commit acc49c8 with everything passing but ``record``, w
 area counts the 304 cells that the change added. ``runs/bench_time.rst`` records the testbench's run times and
 ``runs/eco_bench.rst`` the ECO revision's own bench run. ``release_1_0`` is the release run of commit 1436e1c,
 one ``make signoff`` that signed both revisions off together and recorded ``runs/signoff.csv``.
+
+``frame_structure_area`` is release 1.1's assembler synthesized alone and then the whole design placed, with the
+utilization of the floorplan check; its area is the placed netlist's cells. ``base_1_1`` and ``eco_1_1`` are the first
+sign-off of release 1.1 (working tree of 43e8758, RTL of 079d414), which passed all but ``record`` but had moved
+the pins; ``release_1_1`` is the release run of commit 776af2a, with release 1.0's pins and 30% of the load limit
+held back in repair (``runs/base_1_1.rst``).
+``runs/trace_baseline.rst`` records the new trace baseline and ``runs/bench_time.rst`` the bench's times in both
+releases.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.

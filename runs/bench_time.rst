@@ -168,8 +168,9 @@ from 1,784,182 to 2,128,984 cycles, because mode C now runs eight symbols
 (``runs/mutants.rst``); the other runs simulate the same number of cycles as
 in release 1.0. The table gives CPU seconds per run from ``signoff run
 --only bench``, twice for each release on a quiet machine (the 1.0 bench from
-a clone of commit 1436e1c, the 1.1 bench from a clone of 4e28b0f), and the
-release run of 4e28b0f, where both sign-offs shared the machine.
+a clone of commit 1436e1c, the 1.1 bench from a clone of 4e28b0f, whose RTL
+and cases are the release's), and the release run of 776af2a, where both
+sign-offs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -183,51 +184,52 @@ release run of 4e28b0f, where both sign-offs shared the machine.
      - 3,021,703
      - 7.82, 7.51
      - 7.71, 8.09
-     - 6.25
+     - 6.12
    * - ``test=superframe``
      - 5,519,025
      - 17.71, 15.01
      - 19.44, 16.42
-     - 16.30
+     - 14.33
    * - ``test=modes``
      - 2,128,984
      - 4.48, 5.15
      - 5.13, 4.98
-     - 5.78
+     - 4.57
    * - ``test=framing``
      - 141,735
      - 0.42, 0.22
      - 0.46, 0.53
-     - 0.26
+     - 0.47
    * - ``test=abnormal``
      - 440,387
      - 1.17, 1.17
      - 0.81, 1.21
-     - 0.71
+     - 0.93
    * - ``test=reset``
      - 337,336
      - 1.06, 1.03
      - 0.67, 1.13
-     - 0.99
+     - 0.65
    * - ``test=backpressure,seed=2``
      - 175,040
      - 0.50, 0.59
      - 0.56, 0.46
-     - 0.45
+     - 0.59
    * - total (``rtl_simulation_s``)
      - 11,764,210
      - 33.15, 30.68
      - 34.79, 32.82
-     - 30.75
+     - 27.65
    * - ECO revision's total (eight runs, the floor run among them)
      -
      - 40.33, 27.60
      - 35.78, 37.13
-     - 37.87
+     - 27.25
 
 The same 1.0 bench took 27.6 s once and 40.3 s once on this machine within
 minutes, so the host's variation is larger than the change. In the release
-run the ECO's bench took 37.9 s of CPU against release 1.0's 39.2 s, so the
+run the ECO's bench took 27.3 s of CPU against release 1.0's 39.2 s (37.9 s
+in the release run of 4e28b0f, whose layout was later replaced), so the
 margin to the 40 s did not shrink. The time still goes where the record above
 says: the superframe run is about half of it, the workload a quarter and
 ``modes`` a sixth, all in the generated model's evaluation of the design.

@@ -20,10 +20,12 @@ settings are release 1.0's.
 Result
 ------
 
-Figures from ``make eco`` on the base of commit 079d414 and ``signoff run
-signoff/lagan_mod_eco.toml`` on that layout, in the same ``make signoff`` as
-``runs/base_1_1.rst``. The whole ECO, synthesis of the patched copy
-included, took 86 s.
+Figures from the release run of commit 776af2a (``runs/release_1_1.rst``):
+``make eco`` on that base's final database, whose pins are release 1.0's,
+and ``signoff run signoff/lagan_mod_eco.toml`` on the result. The whole ECO,
+synthesis of the patched copy included, took about 90 s. The first ECO of
+1.1, on the base before its pins were frozen (``runs/base_1_1.rst``), added
+297 instances and passed the same checks but ``record``.
 
 .. list-table::
    :header-rows: 1
@@ -36,19 +38,19 @@ included, took 86 s.
      - 50,340
    * - base nets reused, proved equal and refused
      - 124, 1
-     - 119, 2
+     - 119, 0
    * - instances added (sign-off ``cells_added``)
      - 304
-     - 297: 23 flip-flops, 64 multiplexers and 2 OR gates of the
-       selection, 18 tie cells, 128 gates of the copied cones and 62
-       buffers of ``repair_design`` (52 fanout, 4 slew and 3 capacitance
+     - 315: 23 flip-flops, 64 multiplexers and 2 OR gates of the
+       selection, 18 tie cells, 128 gates of the copied cones and 80
+       buffers of ``repair_design`` (68 fanout, 4 slew and 4 capacitance
        repairs)
    * - instances moved, resized, removed
      - 0, 0, 0
      - 0, 0, 0
    * - nets routed again
      - 853
-     - 888
+     - 869
    * - detailed routing
      - 0 violations, 0 antenna faults
      - 0 violations, 0 antenna faults
@@ -57,18 +59,17 @@ included, took 86 s.
      - 23, leaves of 8 loads at most (1 to 7 loads before)
    * - setup slack, slow corner
      - +1.043 ns
-     - +0.775 ns (the base's SRAM read)
+     - +1.248 ns
    * - hold slack, fast corner
      - +0.051 ns
-     - +0.003 ns (the base's path into output buffer A)
+     - +0.082 ns
    * - power, sustained workload
      - 22.6 mW
      - 22.9 mW
 
-Hold repair after the edits reported two endpoints short of its 0.1 ns
-margin (RSZ-0064). Base cells are held, so it could not buffer them. They
-are the base's thin paths into the output buffers, which sign-off passes at
-+2.5 ps (``hold_slack_func_fast_1p32V_m40C_ns`` 0.002545).
+Hold repair after the edits reported one endpoint short of its 0.1 ns
+margin (RSZ-0064); base cells are held, so it could not buffer it. Sign-off
+finds hold met everywhere, +0.082 ns at worst.
 
 Touched paths
 -------------
@@ -83,17 +84,17 @@ the new cells on sign-off's parasitics of both revisions.
      - Base
      - ECO
    * - selection into the noise registers, lane 0, slow corner setup
-     - +5.516 ns
-     - +4.349 ns (from ``floor_delay[11]``)
+     - +5.460 ns
+     - +4.116 ns (from ``floor_delay[11]``)
    * - selection into the noise registers, lane 1, slow corner setup
-     - +3.753 ns
-     - +3.164 ns (from ``floor_delay[11]``)
+     - +3.737 ns
+     - +2.150 ns (from ``floor_delay[11]``)
    * - worst setup through new cells
      -
-     - +3.164 ns
+     - +2.150 ns
    * - worst hold through new cells, fast corner
      -
-     - +0.269 ns (``valid[4]`` to ``floor_delay[5]``)
+     - +0.273 ns (``valid[4]`` to ``floor_delay[5]``)
 
 The selection keeps more than the 1.0 ns that the ECO provision asks of it
 in both revisions.
@@ -111,7 +112,8 @@ listed under ``except`` (8 of 8 items). ``scripts/eco_frozen.py``::
     SRAMs: 9 in the base, 9 in the ECO
     ECO FROZEN PASS
 
-The ECO's bench (12 runs, the floor run among them), mutants (26 of 30,
+The ECO's bench (eight runs, the floor run among them), mutants (27 of 30,
 18 of 20 in control logic), gate-level runs, LVS, DRC and IR drop passed in
-the same run; ``record`` failed against release 1.0's figures, as in
-the base.
+the same run, and ``make eco-equivalence`` (the project's equivalence
+checker) found the final netlist of the first 1.1 ECO equivalent to the
+patched RTL.
