@@ -115,5 +115,6 @@ listed under ``except`` (8 of 8 items). ``scripts/eco_frozen.py``::
 The ECO's bench (eight runs, the floor run among them), mutants (27 of 30,
 18 of 20 in control logic), gate-level runs, LVS, DRC and IR drop passed in
 the same run, and ``make eco-equivalence`` (the project's equivalence
-checker) found the final netlist of the first 1.1 ECO equivalent to the
-patched RTL.
+checker) found the final netlist equivalent to the patched RTL, on the
+release's layout built in the project's folder (byte-identical to the
+release run's) as on the first 1.1 ECO.
