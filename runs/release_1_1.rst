@@ -142,16 +142,30 @@ Figures
 Release bar
 -----------
 
-``signoff run --release`` on both configurations, on the same build after
-the ``--record`` run, had not ended when this record was written; its result
-is not yet recorded.
+``signoff run --release`` then ran on both configurations, on the same build
+after the ``--record`` run, each with its own output folder::
+
+    PASS  drc          3 of 3 items passed, 1828 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    SIGNOFF PASS lagan_mod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing stayed open. The release leaves out the kit's extra DRC rules at
+this size; the ``--record`` run above ran them and passed. In both runs
+sign-off notes that DRC reads the kit's SRAMs as black boxes and that it
+did not check density.
 
 Continuous integration
 ----------------------
 
-``CI=true bash .ci/run`` in a fresh clone of 4e28b0f with an empty
-``HOME`` gave 9 passed and 0 failed in 9 minutes 27 s: the model's tests
-(5 s), the front unit bench (98 s), ``lock,design,bench,coverage,mutants``
-(358 s), placement (17 s), the floorplan check (4 s), the early sign-off
-(42 s), equivalence of the placed netlist (12 s), the ECO's patched copy
-(1 s) and its ``lock,design,bench`` (29 s).
+``CI=true bash .ci/run`` in a fresh clone of 776af2a with an empty
+``HOME`` gave 9 passed and 0 failed in 17 minutes 32 s, while the two
+``--release`` runs shared the machine: the model's tests (7 s), the front
+unit bench (123 s), ``lock,design,bench,coverage,mutants`` (662 s),
+placement (39 s), the floorplan check (11 s), the early sign-off (89 s),
+equivalence of the placed netlist (31 s), the ECO's patched copy (3 s) and
+its ``lock,design,bench`` (85 s). The same steps on 4e28b0f, whose code
+differs only in the pins and the load margin, took 9 minutes 27 s on an
+otherwise idle machine.
