@@ -755,9 +755,10 @@ ahead of the frame being assembled.
 Cell interleaving
 -----------------
 
-MSC cells are long-interleaved over D = 5 multiplex frames as DRM30 defines
-it. Multiplex frames are counted r = 0, 1, 2 and so on from the reset. Cell i
-(0 <= i < NMUX) of interleaved frame r is
+MSC cells are long-interleaved over D = 5 multiplex frames as in Digital
+Radio Mondiale (DRM); System Specification, clause 7.6. Multiplex frames are
+counted r = 0, 1, 2 and so on from the reset. Cell i (0 <= i < NMUX) of
+interleaved frame r is
 
     y_r(i) = x_(r - (i mod 5))(P(i))
 
@@ -1176,6 +1177,3 @@ departs from the standard in these points:
   transmitted data cell can lie beyond its constellation point.
 - The guard interval is rounded to whole samples of the 4096-point transform
   (Frame structure).
-
-The cell interleaving was written from the structure of the standard's
-clause on cell interleaving and has not been checked against its text.
