@@ -30,6 +30,14 @@ each layout. Either revision drops into the same place in the chip. The
 interface description gives the one functional difference, CONTROL bit 11
 (``floor_enable``).
 
+Release 1.2 adds a third revision, the metal-only ``lagan_mod_metal``, in
+which CONTROL bit 12 (chain bit 44, ``mute``) sends every symbol as zero
+samples while processing goes on (specification, Output mute). In the base
+and ECO revisions the bit is a shift flop of the chain with no function. It
+reads back as written in all three, so a host can write the same sets to
+every revision, and a host that leaves the bit at 0 sees the base revision's
+output from the metal-only revision.
+
 Release 1.1 builds both revisions on the DRM30 frame structure and replaces
 release 1.0 in the same footprint. The outline, the pin shapes, the SRAM
 places and the grid are those of release 1.0, and its LEF views keep 1.0's

@@ -311,10 +311,15 @@ sent to the core when its reset ends.
      - 0
    * - 43
      - floor_enable: minimum-envelope clamp in the ECO revision; no function
-       in the base revision
+       in the base and metal-only revisions
      - write
      - 0
-   * - 47:44
+   * - 44
+     - mute: output mute in the metal-only revision; no function in the
+       base and ECO revisions
+     - write
+     - 0
+   * - 47:45
      - reserved
      - write
      - 0
@@ -369,31 +374,42 @@ ignored.
 Revisions
 ---------
 
-Two revisions of the block exist. They have the same ports, pins, timing
+Three revisions of the block exist. They have the same ports, pins, timing
 budgets, register map and reset values, and the ring reads back the same
-chain in both.
+chain in all of them. The integration notes describe how the revisions are
+built and delivered.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - Netlist and views
      - CONTROL bit 11 (chain bit 43, ``floor_enable``)
-   * - base
-     - ``build/lagan_mod/views``
+     - CONTROL bit 12 (chain bit 44, ``mute``)
+   * - base (``lagan_mod``)
      - a shift flop of the chain with no function; the value written is
        read back and ignored
-   * - ECO
-     - ``build/lagan_mod_eco/views``
+     - a shift flop of the chain with no function
+   * - ECO (``lagan_mod_eco``)
      - enables the minimum-envelope clamp of the clip unit (specification,
        clip unit); it crosses to the core with the rest of the set and
        applies with the super frame, like the threshold
+     - a shift flop of the chain with no function
+   * - metal-only (``lagan_mod_metal``)
+     - a shift flop of the chain with no function
+     - mutes the output (specification, output mute); it crosses to the
+       core with the rest of the set and applies as soon as the set is
+       active
 
 With ``floor_enable`` clear the ECO revision gives the base revision's output
 in every cycle, so a host that leaves the bit at its reset value of 0 sees
 no difference between them. With the bit set, samples whose power is below
 1/64 of T^2 (but not zero) leave the clip unit raised to magnitude T/8, and
 the output differs from the base revision's.
+
+The same holds for ``mute`` in the metal-only revision. With the bit clear its
+output is the base revision's in every cycle. With the bit set every symbol
+leaves as zero samples while processing goes on, and the muted symbols are
+not counted as zero symbols.
 
 Resets
 ------

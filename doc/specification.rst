@@ -78,8 +78,12 @@ reset values) is in the interface description.
      - peak-reduction iterations per symbol, values above 16 act as 16
    * - floor_enable
      - 1
-     - minimum-envelope clamp in the ECO revision; reserved in the base
-       revision (shift flop only, no function)
+     - minimum-envelope clamp in the ECO revision; reserved in the base and
+       metal-only revisions (shift flop only, no function)
+   * - mute
+     - 1
+     - output mute in the metal-only revision; reserved in the base and ECO
+       revisions (shift flop only, no function)
    * - threshold
      - 15
      - clip threshold T in output LSB
@@ -99,7 +103,9 @@ other fields apply from the next symbol assembled, except when the active set's
 frame format differs from that of the super frame being assembled: the symbols
 of that super frame then use the fields of the set that was active when the
 super frame started at the coder port. All fields of one set therefore change
-at the same symbol, and a change never splits a symbol.
+at the same symbol, and a change never splits a symbol. The mute is the
+exception. It acts on the symbols leaving rather than on those assembled, and
+applies as soon as its set is active (Output mute).
 
 Modes C and D are defined by DRM30 for 10 kHz only. In those modes every
 occupancy value acts as occupancy 3.
@@ -1059,6 +1065,41 @@ The block places no timing relation between ``cell_frame`` and
 so the frame timing at the converter follows the strobes, and a coder that
 falls behind delays the symbols (underruns) without reordering them. The
 timing unit and the coder agree on the frame start outside the block.
+
+Output mute
+~~~~~~~~~~~
+
+The metal-only revision (``lagan_mod_metal``) can silence the output while
+processing goes on. While the active set has ``mute`` set, every symbol that
+starts leaving is sent as Ng + 4096 zero samples with the guard length of its
+own mode, exactly as a zero symbol is sent. The decision is taken when the
+symbol starts, which is at the strobe, or at the end of the copy pass for a
+late start. A muted symbol is not counted as a zero symbol, and a muted late
+start is still counted as a late start.
+
+The bit changes only the samples sent. Processing, the slots, the iteration
+budget and the stall handling go on as without it, and every symbol is
+processed and copied to its output buffer.
+The first symbol that starts after the bit is cleared is therefore a normal
+processed symbol, bit for bit as in the base revision.
+
+Shifting a set into the chain takes 296 ``ring_clk`` cycles (14.8 us), and
+the set becomes active in the core less than 1 us after the update that loads
+it (interface description, Configuration ring). Every symbol whose start
+falls after that is muted. The mute does not wait for a super frame, and a
+set that changes only ``mute`` keeps the frame format and the symbols
+assembled.
+
+A core reset clears the active set, so ``mute`` is 0 until the next set
+arrives. No symbol leaves in that time, and the ring then sends its last set
+again with ``mute`` as written. A core reset alone therefore does not unmute
+the output. A ring reset returns ``mute`` to 0 in the ring registers and the
+chain, and the core keeps its active set, muted or not, until the reset values
+arrive. An update that the ring refuses (counted in the status) leaves the
+registers, and so the mute, as they were.
+
+In the base and ECO revisions ``mute`` (chain bit 44) is a shift flop of the
+chain. It reads back as written and has no function.
 
 Status
 ------

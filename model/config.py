@@ -14,6 +14,7 @@ class Config:
     sdc_qam: int = 1
     iterations: int = 0
     floor_enable: int = 0
+    mute: int = 0
     threshold: int = 0x2000
     step: int = 0x4000
     tone_count: int = 0

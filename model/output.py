@@ -2,6 +2,8 @@ import numpy as np
 
 from .tables import GUARD_LENGTH, MODE_LETTERS, TRANSFORM_SIZE
 
+COUNT_LIMIT = 63
+
 
 def sample_words(samples):
     """32-bit output words {I, Q} of a 2 x n sample array"""
@@ -33,6 +35,35 @@ def strobe_outcome(finished_copies, copy_running):
     if finished_copies == 0:
         return "zero", None
     return "normal", finished_copies - 1
+
+
+class SymbolSender:
+    """words that leave at each send decision, and the late-start and zero-symbol counts"""
+
+    def __init__(self, revision="base"):
+        self.revision = revision
+        self.symbols = []
+        self.late_count = 0
+        self.zero_count = 0
+
+    def send(self, results, mode, finished_copies, copy_running, mute=False):
+        """mute is that of the active set when the symbol starts leaving, after its copy if late"""
+        kind, iterations = strobe_outcome(finished_copies, copy_running)
+        if kind == "late":
+            self.late_count = min(self.late_count + 1, COUNT_LIMIT)
+        elif kind == "zero":
+            self.zero_count = min(self.zero_count + 1, COUNT_LIMIT)
+
+        # a muted symbol leaves as a zero symbol does but is not counted as one
+        if kind == "zero" or (self.revision == "metal" and mute):
+            words = zero_stream(mode)
+        else:
+            words = symbol_stream(results[iterations], mode)
+        self.symbols.append(words)
+        return kind
+
+    def stream(self):
+        return np.concatenate(self.symbols)
 
 
 def symbol_line(index, mode, kind="normal"):

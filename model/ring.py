@@ -11,12 +11,16 @@ CHAIN_FIELDS = (
     ("sdc_qam", 37, 1),
     ("iterations", 38, 5),
     ("floor_enable", 43, 1),
+    ("mute", 44, 1),
     ("threshold", 48, 15),
     ("step", 64, 16),
     ("tone_count", 80, 5),
 )
 TONE_LSB = 88
 TONE_BITS = 9
+STATUS_LSB = 232
+CONFIG_BITS = ((1 << STATUS_LSB) - 1) & ~0xFFFFFFFF
+REFUSED_LIMIT = 3
 
 
 def pack(config, status=0):
@@ -43,3 +47,46 @@ def unpack(value):
 
 def chain_line(config):
     return format(pack(config), "0%dx" % HEX_DIGITS)
+
+
+class ConfigRing:
+    """ring registers, the set crossing to the core and the core's active set"""
+
+    def __init__(self):
+        self.active = None
+        self.ring_reset()
+
+    def ring_reset(self):
+        # the ring sends its reset values to the core after the release
+        self.chain = pack(Config())
+        self.registers = Config()
+        self.refused = 0
+        self.crossing = True
+
+    def core_reset(self):
+        # the ring sends its current set again after the release
+        self.active = None
+        self.crossing = True
+
+    def shift_in(self, value):
+        self.chain = value & ((1 << RING_BITS) - 1)
+
+    def update(self, status=0):
+        if self.crossing:
+            self.refused = min(self.refused + 1, REFUSED_LIMIT)
+            return False
+        self.registers = unpack(self.chain)
+        low = (status & 0xCFFFFFFF) | (self.refused << 28)
+        high = (status >> 32) & ((1 << (RING_BITS - STATUS_LSB)) - 1)
+        self.chain = (self.chain & CONFIG_BITS) | low | (high << STATUS_LSB)
+        self.crossing = True
+        return True
+
+    def arrive(self):
+        if self.crossing:
+            self.active = self.registers
+            self.crossing = False
+
+    @property
+    def mute(self):
+        return self.active is not None and bool(self.active.mute)
