@@ -35,6 +35,17 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_ONLY = -o $(ECO_FINAL)/$(DESIGN_NAME).odb -o $(ECO_FINAL)/$(DESIGN_NAME).gds -o $(ECO_SYNTH_NETLIST)
 
+# the metal-only revision: the base's sources with the mute patch, its layout made from the base's final database
+# by rewiring spare cells
+METAL_SOURCE = build/metal
+METAL_BUILD = $(BUILD)_metal
+METAL_FINAL = $(METAL_BUILD)/final
+METAL_SYNTH_NETLIST = $(METAL_BUILD)/synth/$(DESIGN_NAME).v
+METAL_PATCHES = $(wildcard eco/metal_rtl.patch eco/metal_tb.patch)
+METAL_RTL_FILES = $(addprefix $(METAL_SOURCE)/,$(RTL_FILES))
+METAL_STAMPS = $(METAL_BUILD)/stamps
+METAL_ONLY = -o $(METAL_FINAL)/$(DESIGN_NAME).odb -o $(METAL_FINAL)/$(DESIGN_NAME).gds -o $(METAL_SYNTH_NETLIST)
+
 LAYOUT_SCRIPTS = flow/setup.tcl flow/columns.tcl
 
 # the outline is derived from the synthesized area until it is frozen in flow/$(DESIGN_NAME).outline.tcl
@@ -48,7 +59,7 @@ export PIN_FILE ?= $(wildcard flow/$(DESIGN_NAME).pins.tcl)
 OPENROAD = openroad -no_init -no_splash -exit
 GDS_MERGE = klayout -zz -r
 
-.PHONY: ci all synth synth-counts outline floorplan pdn place scan cts groute route final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
+.PHONY: ci all synth synth-counts outline floorplan pdn place spares scan cts groute route final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
 all: place
 
 # landing checks, as CI runs them
@@ -60,6 +71,7 @@ outline: $(OUTLINE_FILE)
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/place.png
+spares: $(BUILD)/4_spares.odb
 scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
@@ -126,13 +138,22 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 	INPUT_DB=$(BUILD)/3_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) REPORT_DIR=$(REPORTS) \
 	    $(call layout_step,flow/place.tcl,4_place)
 
+# the spare pool, clusters in every column by the logic placed there
+SPARE_LIST = $(BUILD)/spares.txt
+$(STAMPS)/spares: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(BUILD)/4_place.odb flow/spares.tcl $(LAYOUT_SCRIPTS) $(SDC_FILES),SPARE_CLUSTERS SPARE_CLUSTER_CELLS SPARE_PINS_CELLS SPARE_RING_FLOPS SPARE_FLOP SPARE_CLOCK SPARE_RING_CLOCK SPARE_CLUSTER_WIDTH SPARE_CHANNEL_MARGIN SCAN_ENABLE_PORT MACRO_PLACE_HALO DONT_USE_CELLS LIB_FILES)
+
+$(BUILD)/4_spares.odb: $(STAMPS)/spares
+	INPUT_DB=$(BUILD)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) SPARE_LIST=$(SPARE_LIST) \
+	    $(call layout_step,flow/spares.tcl,4_spares)
+
 # scan chains stitched by placement, port buffers
 SCAN_CHAIN_FILE = $(BUILD)/scan_chains.txt
-$(STAMPS)/scan: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb flow/scan_stitch.tcl flow/load.tcl $(SDC_FILES),SCAN_SWAP SCAN_CHAINS SCAN_STRIPE_WIDTH SCAN_CHAIN_END_EXCLUDE CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+$(STAMPS)/scan: $(BUILD)/4_spares.odb FORCE
+	$(call stamp,$(BUILD)/4_spares.odb flow/scan_stitch.tcl flow/load.tcl $(SDC_FILES),SCAN_SWAP SCAN_CHAINS SCAN_STRIPE_WIDTH SCAN_CHAIN_END_EXCLUDE CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
 
 $(BUILD)/5_scan.odb: $(STAMPS)/scan
-	INPUT_DB=$(BUILD)/4_place.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) \
+	INPUT_DB=$(BUILD)/4_spares.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) \
 	    $(call layout_step,flow/scan_stitch.tcl,5_scan)
 
 # clock trees, then setup and hold repair at both corners
@@ -213,8 +234,8 @@ $(BUILD)/final.png: $(FINAL)/$(DESIGN_NAME).odb flow/picture.tcl
 	INPUT_DEF=$(FINAL)/$(DESIGN_NAME).def PICTURE_FILE=$@ PICTURE_WIDTH=960 $(PICTURE) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 
 # floorplan and scan targets on the placed design
-CHECK_DEF ?= $(BUILD)/4_place.def
-floorplan-check: $(BUILD)/4_place.odb
+CHECK_DEF ?= $(BUILD)/4_spares.def
+floorplan-check: $(BUILD)/4_spares.odb
 	PLACED_DEF=$(CHECK_DEF) FLOORPLAN_DEF=$(BUILD)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # constraints and taps before routing
@@ -262,16 +283,22 @@ scan-shift: $(FINAL)/$(DESIGN_NAME).odb
 eco-source: $(ECO_STAMPS)/source
 eco: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds
 
-$(ECO_STAMPS)/source: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@{ sha256sum $(ECO_PATCHES) design.json eco/design.json scripts/eco_design.py $$(find rtl tb tests/unit -type f | sort) \
+# a patched copy of the sources: rtl, tb and the unit benches copied, the patches applied, and the revision's
+# design.json with its own bench runs
+define patched_source
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(2) design.json $(3) scripts/eco_design.py $$(find rtl tb tests/unit -type f | sort) \
 	    | cut -c1-64; } > $@.new
-	@if cmp -s $@.new $@ && [ -d $(ECO_SOURCE)/rtl ]; then rm $@.new; else \
-	    rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb $(ECO_SOURCE)/ && cp -r tests/unit $(ECO_SOURCE)/tests/ && \
-	    ln -s $(CURDIR)/model $(ECO_SOURCE)/model && ln -s $(CURDIR)/tests/cases $(ECO_SOURCE)/tests/cases && \
-	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
-	    python3 scripts/eco_design.py design.json eco/design.json $(ECO_SOURCE) > $(ECO_SOURCE)/design.json && \
-	    mv $@.new $@ && echo "eco source: patched"; fi
+	@if cmp -s $@.new $@ && [ -d $(1)/rtl ]; then rm $@.new; else \
+	    rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl tb $(1)/ && cp -r tests/unit $(1)/tests/ && \
+	    ln -s $(CURDIR)/model $(1)/model && ln -s $(CURDIR)/tests/cases $(1)/tests/cases && \
+	    for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done && \
+	    python3 scripts/eco_design.py design.json $(3) $(1) > $(1)/design.json && \
+	    mv $@.new $@ && echo "$(1): patched"; fi
+endef
+
+$(ECO_STAMPS)/source: FORCE
+	$(call patched_source,$(ECO_SOURCE),$(ECO_PATCHES),eco/design.json)
 
 $(ECO_STAMPS)/synth: $(ECO_STAMPS)/source FORCE
 	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES),DESIGN_NAME RESET_PORTS TWIDDLE_WIDTH LIB_FILES LEF_FILES SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL)
@@ -280,6 +307,48 @@ $(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth
 	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
 	SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
 	    || { tail -40 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+
+# the metal-only revision's patched copy and its synthesis
+.PHONY: metal-source
+metal-source: $(METAL_STAMPS)/source
+
+$(METAL_STAMPS)/source: FORCE
+	$(call patched_source,$(METAL_SOURCE),$(METAL_PATCHES),eco/metal_design.json)
+
+$(METAL_STAMPS)/synth: $(METAL_STAMPS)/source FORCE
+	$(call stamp,$(METAL_RTL_FILES) tools/synth.tcl $(SDC_FILES),DESIGN_NAME RESET_PORTS TWIDDLE_WIDTH LIB_FILES LEF_FILES SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL)
+
+$(METAL_SYNTH_NETLIST): $(METAL_STAMPS)/synth
+	rm -rf $(METAL_BUILD)/synth && mkdir -p $(METAL_BUILD)/synth $(METAL_BUILD)/logs
+	SYNTH_DIR=$(METAL_BUILD)/synth RTL_FILES="$(METAL_RTL_FILES)" $(SYNTHESIZE) > $(METAL_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -40 $(METAL_BUILD)/logs/1_synth.log; exit 1; }
+
+# the rewiring of spares on the base's final database, and its routing
+$(METAL_STAMPS)/edits: $(METAL_SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(METAL_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).def $(SPARE_LIST) scripts/metal_patch.py scripts/eco_patch.py,SLOW_LIB_FILES METAL_REPEATER_SPAN)
+
+$(METAL_BUILD)/metal_edits.tcl: $(METAL_STAMPS)/edits
+	mkdir -p $(METAL_BUILD)/reports
+	python3 scripts/metal_patch.py --base-synth $(SYNTH_NETLIST) --metal-synth $(METAL_SYNTH_NETLIST) \
+	    --base-final $(FINAL)/$(DESIGN_NAME).v --base-def $(FINAL)/$(DESIGN_NAME).def --chains $(SCAN_CHAIN_FILE) \
+	    --spares $(SPARE_LIST) --liberty $(SLOW_LIB_FILES) --repeater-span $(METAL_REPEATER_SPAN) --tcl $@ \
+	    --report $(METAL_BUILD)/reports/metal_patch.rpt
+
+$(METAL_STAMPS)/metal: $(METAL_BUILD)/metal_edits.tcl FORCE
+	$(call stamp,$(METAL_BUILD)/metal_edits.tcl $(FINAL)/$(DESIGN_NAME).odb flow/metal.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),GLOBAL_ROUTE_ARGS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(METAL_FINAL)/$(DESIGN_NAME).odb: $(METAL_STAMPS)/metal
+	mkdir -p $(METAL_FINAL) $(METAL_BUILD)/logs $(METAL_BUILD)/reports
+	INPUT_DB=$(FINAL)/$(DESIGN_NAME).odb METAL_EDITS=$(METAL_BUILD)/metal_edits.tcl REPORT_DIR=$(METAL_BUILD)/reports \
+	    OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) $(PNR) flow/metal.tcl > $(METAL_BUILD)/logs/metal.log 2>&1 \
+	    || { tail -40 $(METAL_BUILD)/logs/metal.log; exit 1; }
+
+$(METAL_FINAL)/$(DESIGN_NAME).gds: $(METAL_FINAL)/$(DESIGN_NAME).odb flow/gds.py
+	INPUT_DEF=$(METAL_FINAL)/$(DESIGN_NAME).def OUTPUT_GDS=$@ $(GDS_MERGE) flow/gds.py > $(METAL_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: metal
+metal: $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds
 
 # the edits: new registers with their cones, the clip unit's selection, clock leaves and scan places
 $(ECO_STAMPS)/edits: $(ECO_SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb FORCE
@@ -333,10 +402,12 @@ eco-unit: eco-source
 	$(ECO_SOURCE)/tests/unit/clip_run.sh
 	$(ECO_SOURCE)/tests/unit/clip_run.sh eco
 
-# interleaver, assembler and symbol store against the model, with the reach of the frame structure's tables
+# interleaver, assembler and symbol store against the model, with the reach of the frame structure's tables, and the
+# interleaver's permutation against the standard's
 .PHONY: front-bench
 FRONT_BUILD ?= build/unit/front
 front-bench:
+	PERMUTATION_BUILD=build/unit/permutation tests/unit/permutation_run.sh
 	FRONT_BUILD=$(FRONT_BUILD) tests/unit/front_run.sh
 
 # the ECO netlist against the patched RTL

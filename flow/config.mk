@@ -53,6 +53,24 @@ export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# spare cells
+# a cluster of every gate type with two scan flops is about 256 um2, and twelve clusters with the pins column's
+# ring_clk flops and multiplexers keep utilization under 53%
+export SPARE_CLUSTERS = 12
+export SPARE_CLUSTER_CELLS = sg13g2_inv_2 2 sg13g2_buf_8 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 \
+                             sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 2 sg13g2_antennanp 2
+export SPARE_PINS_CELLS = sg13g2_mux2_1 2
+export SPARE_RING_FLOPS = 2
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_CLOCK = clk
+export SPARE_RING_CLOCK = ring_clk
+export SPARE_CLUSTER_WIDTH = 40
+export SPARE_CHANNEL_MARGIN = 15
+
+# the metal-only revision puts a spare buffer on every 600 um of a changed net, about 120 fF of wire, which keeps
+# it well inside the 300 fF load limit
+export METAL_REPEATER_SPAN = 600
+
 # scan
 export SCAN_SWAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 export SCAN_ENABLE_PORT = scan_en

@@ -176,7 +176,7 @@ dict for {port chain} $chains {
     }
 }
 
-# buffers and tie cells that the stitching left without loads
+# buffers and tie cells that the stitching left without loads, the spare pool's aside
 proc is_tie {master} {
     foreach term [$master getMTerms] {
         if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} { return 0 }
@@ -189,6 +189,7 @@ while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match spare_* [$inst getName]]} continue
         if {[$master isBlock] || !([dict exists $buffers [$master getName]] || [is_tie $master])} continue
         set outputs 0
         set loads 0
