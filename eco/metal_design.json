@@ -1,0 +1,1 @@
+{"bench_runs": [], "bench_data": []}
