@@ -59,7 +59,7 @@ export PIN_FILE ?= $(wildcard flow/$(DESIGN_NAME).pins.tcl)
 OPENROAD = openroad -no_init -no_splash -exit
 GDS_MERGE = klayout -zz -r
 
-.PHONY: ci all synth synth-counts outline floorplan pdn place spares scan cts groute route final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
+.PHONY: ci all synth synth-counts outline floorplan pdn place spares scan cts groute route hold final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
 all: place
 
 # landing checks, as CI runs them
@@ -76,6 +76,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+hold: $(BUILD)/8_hold.odb
 final: $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png
 views: $(VIEW_FILES)
 picture: $(BUILD)/place.png
@@ -177,13 +178,20 @@ $(STAMPS)/route: $(BUILD)/7_groute.odb FORCE
 $(BUILD)/8_route.odb: $(STAMPS)/route
 	INPUT_DB=$(BUILD)/7_groute.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) $(call layout_step,flow/route.tcl,8_route)
 
+# hold repair after detailed routing, on parasitics taken as sign-off takes them
+$(STAMPS)/hold: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$(BUILD)/8_route.odb flow/route_hold.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),ROUTE_HOLD_MARGIN SETUP_SLACK_MARGIN GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+
+$(BUILD)/8_hold.odb: $(STAMPS)/hold
+	INPUT_DB=$(BUILD)/8_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) $(call layout_step,flow/route_hold.tcl,8_hold)
+
 # filler cells, the final database, DEF and netlist, and the GDS
-$(STAMPS)/final: $(BUILD)/8_route.odb FORCE
-	$(call stamp,$(BUILD)/8_route.odb flow/final.tcl flow/load.tcl $(SDC_FILES),FILL_CELLS CORNERS SLOW_LIB_FILES FAST_LIB_FILES)
+$(STAMPS)/final: $(BUILD)/8_hold.odb FORCE
+	$(call stamp,$(BUILD)/8_hold.odb flow/final.tcl flow/load.tcl $(SDC_FILES),FILL_CELLS CORNERS SLOW_LIB_FILES FAST_LIB_FILES)
 
 $(FINAL)/$(DESIGN_NAME).odb: $(STAMPS)/final
 	mkdir -p $(FINAL)
-	INPUT_DB=$(BUILD)/8_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) $(call layout_step,flow/final.tcl,9_final)
+	INPUT_DB=$(BUILD)/8_hold.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) OUTPUT_NETLIST=$(@:.odb=.v) $(call layout_step,flow/final.tcl,9_final)
 
 $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/$(DESIGN_NAME).odb flow/gds.py
 	INPUT_DEF=$(FINAL)/$(DESIGN_NAME).def OUTPUT_GDS=$@ $(GDS_MERGE) flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }

@@ -102,6 +102,9 @@ export SETUP_SLACK_MARGIN = 0
 # hold is repaired with 0.1 ns in hand, mostly at the SRAM inputs (0.36 ns of hold at the fast corner), since
 # the flow times nominal wires and sign-off the fast corner's smaller ones
 export HOLD_SLACK_MARGIN = 0.1
+# after detailed routing hold is repaired again on sign-off's parasitics; this extraction reads nets under 2 fF
+# about 14% heavier than sign-off's, up to 3 ps of hold, so the repair aims 5 ps past the margin
+export ROUTE_HOLD_MARGIN = 0.105
 
 # global routing
 # the vertical wires between the channels of columns 4 and 5 overflow any capacity held back on Metal2
