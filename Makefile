@@ -255,15 +255,19 @@ early: $(BUILD)/4_place.odb
 # project's own checks on each and the front unit bench; the command's verdicts are kept for the exit status
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES) \
-         eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views
-	{ signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff_status; } & \
-	sleep 60; signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1; \
-	    echo $$? > $(ECO_BUILD)/signoff_status; wait
-	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log
-	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare CLOCK_REPORT_STAGE=8_route
-	$(MAKE) eco-checks eco-paths front-bench
-	exit $$(( $$(cat $(BUILD)/signoff_status) | $$(cat $(ECO_BUILD)/signoff_status) ))
+         eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views \
+         metal-source $(METAL_SYNTH_NETLIST) $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds metal-views
+	scripts/signoff_revisions.sh $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
+	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare spare-map CLOCK_REPORT_STAGE=8_route
+	$(MAKE) eco-checks eco-paths metal-checks metal-paths front-bench
+	exit $$(cat build/signoff_status)
+
+# the spare map of a final layout, with its count against the pool stage's list
+SPARE_DEF ?= $(FINAL)/$(DESIGN_NAME).def
+SPARE_MAP ?= $(BUILD)/spare_map.csv
+spare-map: $(SPARE_DEF)
+	INPUT_DEF=$(SPARE_DEF) SPARE_LIST=$(SPARE_LIST) SPARE_MAP=$(SPARE_MAP) $(OPENROAD) scripts/spare_map.tcl \
+	    > $(LOGS)/spare_map.log 2>&1; status=$$?; grep -v '^\[' $(LOGS)/spare_map.log | tail -8; exit $$status
 
 # the placed netlist against the RTL
 equivalence: $(BUILD)/4_place.odb
@@ -394,6 +398,28 @@ eco-checks: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_SYNTH_NETLIST)
 	scripts/eco_frozen.py $(FINAL)/$(DESIGN_NAME).def $(ECO_FINAL)/$(DESIGN_NAME).def
 	scripts/trace_compare.py --design $(ECO_SOURCE)/design.json --work build/trace_eco
 
+# hand-off views and the project's own checks of the metal-only revision; its scan chains are the base's
+.PHONY: metal-views metal-checks layer-compare
+metal-views: $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds
+	$(MAKE) $(METAL_ONLY) BUILD=$(METAL_BUILD) views $(METAL_BUILD)/final.png
+
+metal-checks: $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_SYNTH_NETLIST)
+	scripts/scan_shift.sh $(METAL_FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)
+	scripts/reset_check.sh rtl $(METAL_RTL_FILES)
+	scripts/reset_check.sh netlist $(METAL_FINAL)/$(DESIGN_NAME).v
+	$(MAKE) floorplan-check CHECK_DEF=$(METAL_FINAL)/$(DESIGN_NAME).def
+	$(MAKE) $(METAL_ONLY) BUILD=$(METAL_BUILD) clock-report CLOCK_REPORT_STAGE=metal CLOCK_REPORT_DB=$(METAL_FINAL)/$(DESIGN_NAME).odb
+	$(MAKE) spare-map SPARE_DEF=$(METAL_FINAL)/$(DESIGN_NAME).def SPARE_MAP=$(METAL_BUILD)/spare_map.csv
+	$(MAKE) layer-compare
+	scripts/trace_compare.py --design $(METAL_SOURCE)/design.json --work build/trace_metal
+
+# the metal-only revision's GDS against the base's, layer by layer: only metal and via layers may differ
+layer-compare: $(FINAL)/$(DESIGN_NAME).gds $(METAL_FINAL)/$(DESIGN_NAME).gds
+	mkdir -p $(METAL_BUILD)/reports
+	scripts/compare_layers.py $(FINAL)/$(DESIGN_NAME).gds $(METAL_FINAL)/$(DESIGN_NAME).gds --metal-only \
+	    --threads $(THREADS) > $(METAL_BUILD)/reports/layers.rpt 2>&1; status=$$?; cat $(METAL_BUILD)/reports/layers.rpt; \
+	    exit $$status
+
 # slack of the clip unit's selection in both revisions and of the paths through the ECO's cells, on the layouts and
 # parasitics of the last sign-off runs
 SIGNOFF_OUT = build/signoff
@@ -404,6 +430,18 @@ eco-paths:
 	        PATH_REPORT=$(ECO_BUILD)/reports/paths_$$1_$$3.rpt $(OPENROAD) scripts/touched_paths.tcl \
 	        > $(ECO_BUILD)/logs/paths_$$1_$$3.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/paths_$$1_$$3.log; exit 1; }; \
 	    cat $(ECO_BUILD)/reports/paths_$$1_$$3.rpt; done
+
+# slack into the changed register and through the used spares, in the base and the metal-only revision, on the layouts
+# and parasitics of the last sign-off runs
+.PHONY: metal-paths
+metal-paths:
+	for run in "$(DESIGN_NAME) slow_1p08V_125C max" "$(DESIGN_NAME)_metal slow_1p08V_125C max" \
+	           "$(DESIGN_NAME) fast_1p32V_m40C min" "$(DESIGN_NAME)_metal fast_1p32V_m40C min"; do set -- $$run; \
+	    SIGNOFF_DIR=$(SIGNOFF_OUT)/$$1 PATH_CORNER=$$2 PATH_SIDE=$$3 PATH_SDC=flow/$(DESIGN_NAME).func.sdc \
+	        PATH_SELECTION=0 PATH_TO="u_papr_sequencer.send_zero*" PATH_THROUGH="spare_*" \
+	        PATH_REPORT=$(METAL_BUILD)/reports/paths_$$1_$$3.rpt $(OPENROAD) scripts/touched_paths.tcl \
+	        > $(METAL_BUILD)/logs/paths_$$1_$$3.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/paths_$$1_$$3.log; exit 1; }; \
+	    cat $(METAL_BUILD)/reports/paths_$$1_$$3.rpt; done
 
 # the patched clip unit against the model, in both revisions
 eco-unit: eco-source

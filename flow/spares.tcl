@@ -100,7 +100,7 @@ set clk_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set ring_net [[$block findBTerm $::env(SPARE_RING_CLOCK)] getNet]
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 set list [open $::env(SPARE_LIST) w]
-puts $list "# instance master cluster clock"
+puts $list "# instance master cluster"
 set added 0
 set area 0.0
 foreach strip [concat pins $columns] {
@@ -173,7 +173,7 @@ foreach strip [concat pins $columns] {
                 }
             }
             if {$master_name ne $::env(SPARE_FLOP)} { $inst setDoNotTouch 1 }
-            puts $list "$name $master_name $cluster $clock"
+            puts $list "$name $master_name $cluster"
             incr added
             set area [expr {$area + $width * [ord::dbu_to_microns [$master getHeight]]}]
         }

@@ -26,23 +26,34 @@ foreach {- name} [regexp -all -inline {\n\s*- (\S+) } [def_section $::env(FLOORP
     dict set netlist_cells $name 1
 }
 
-# utilization, the netlist's cells at their placed size over the rows left free of macros and halos
-# cells that placement added (repair, and later taps, fill and the clock tree) are left out by name
+# utilization, the netlist's cells and the spares at their placed size over the rows free of macros and halos
+# cells that placement added (repair, and later taps, fill and the clock tree) are left out by name, but the
+# spare pool (spare_*) is counted, since its cells keep their sites in every revision
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![dict exists $netlist_cells [$inst getName]]} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[dict exists $netlist_cells [$inst getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    }
 }
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
-set utilization [expr {100.0 * $cell_area / $row_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area) / $row_area}]
 set target $::env(CORE_UTILIZATION)
 set tolerance $::env(CORE_UTILIZATION_TOLERANCE)
-puts [format "utilization %.2f%% (%.0f of %.0f um2), target %s +- %s" $utilization $cell_area $row_area $target $tolerance]
+puts [format "spare cells %d, %.0f um2 (%.2f%%)" $spares $spare_area [expr {100.0 * $spare_area / $row_area}]]
+puts [format "utilization %.2f%% (%.0f of %.0f um2, spares included), target %s +- %s" $utilization \
+    [expr {$cell_area + $spare_area}] $row_area $target $tolerance]
 if {abs($utilization - $target) > $tolerance} {
     fail "utilization [format %.2f $utilization]% is outside $target +- $tolerance%"
 }

@@ -41,6 +41,8 @@ step early signoff_verdict build/ci/early.log signoff/lagan_mod.toml --early bui
 step equivalence make equivalence
 step eco-source make eco-source
 step eco-function signoff_verdict build/ci/eco_function.log signoff/lagan_mod_eco.toml --only "${SIGNOFF_ECO_FUNCTION:-lock,design,bench}"
+step metal-source make metal-source
+step metal-function signoff_verdict build/ci/metal_function.log signoff/lagan_mod_metal.toml --only "${SIGNOFF_METAL_FUNCTION:-lock,design,bench}"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

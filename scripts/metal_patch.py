@@ -230,12 +230,16 @@ class Spares:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) not in (3, 4):
+            if len(fields) != 3:
                 sys.exit(f"metal_patch: unparsed line in the pool list: {line.strip()}")
-            name, master, cluster = fields[:3]
+            name, master, cluster = fields
             if name not in positions:
                 sys.exit(f"metal_patch: spare {name} is not in the base's final DEF")
-            self.clock[name] = fields[3] if len(fields) == 4 else ""
+            # the pool's flops on ring_clk are named ring_flop
+            if kind_of(master) != "sdfrbpq":
+                self.clock[name] = ""
+            else:
+                self.clock[name] = "ring_clk" if "_ring_flop_" in name else "clk"
             self.cluster[name] = cluster
             self.free[(kind_of(master), self.clock[name] if kind_of(master) == "sdfrbpq" else "")].append(name)
         self.masters = {}

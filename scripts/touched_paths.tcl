@@ -1,4 +1,5 @@
-# slack of the clip unit's selection and of the paths through the ECO's cells, on sign-off's layout and parasitics
+# slack of the clip unit's selection, of named registers and of the paths through a change's cells, on sign-off's
+# layout and parasitics
 
 set here $::env(SIGNOFF_DIR)
 set corner $::env(PATH_CORNER)
@@ -21,18 +22,30 @@ puts $report "corner $corner, [expr {$side eq "max" ? "setup" : "hold"}], sign-o
 puts $report [format "worst of the design: %.3f ns" [get_property [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0] slack]]
 
 # the scale selection: the registered product T u and the decisions into the noise registers
-foreach lane {0 1} {
-    set from [get_cells -quiet "u_clip_unit.u_lane$lane.scaled_* u_clip_unit.u_lane$lane.region_delay\[11\]* u_clip_unit.u_lane$lane.floor_delay\[11\]*"]
-    set path [find_timing_paths -from $from -to [get_cells u_clip_unit.u_lane$lane.noise*] -path_delay $side]
-    puts $report [format "selection, lane %d: slack %.3f ns, %s to %s" $lane [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+if {![info exists ::env(PATH_SELECTION)] || $::env(PATH_SELECTION)} {
+    foreach lane {0 1} {
+        set from [get_cells -quiet "u_clip_unit.u_lane$lane.scaled_* u_clip_unit.u_lane$lane.region_delay\[11\]* u_clip_unit.u_lane$lane.floor_delay\[11\]*"]
+        set path [find_timing_paths -from $from -to [get_cells u_clip_unit.u_lane$lane.noise*] -path_delay $side]
+        puts $report [format "selection, lane %d: slack %.3f ns, %s to %s" $lane [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 
-# the worst paths through any cell that the ECO added
-set added [get_cells -quiet eco_*]
+# the worst path into each named register, in both revisions
+if {[info exists ::env(PATH_TO)]} {
+    foreach name $::env(PATH_TO) {
+        set path [find_timing_paths -to [get_pins $name/D] -path_delay $side]
+        puts $report [format "into %s: slack %.3f ns, from %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]]]
+    }
+}
+
+# the worst paths through any cell that the change added or used
+set pattern [expr {[info exists ::env(PATH_THROUGH)] ? $::env(PATH_THROUGH) : "eco_*"}]
+set added [get_cells -quiet $pattern]
 if {[llength $added] > 0} {
     foreach path [find_timing_paths -through [get_pins -of_objects $added] -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
-        puts $report [format "through new cells: slack %.3f ns, %s to %s" [get_property $path slack] \
+        puts $report [format "through %s: slack %.3f ns, %s to %s" $pattern [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
