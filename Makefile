@@ -462,3 +462,8 @@ eco-equivalence: $(ECO_FINAL)/$(DESIGN_NAME).odb
 
 eco-equivalence-run:
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/final/$(DESIGN_NAME).v,$(BUILD)/synth/hints)
+
+# the metal-only revision's netlist against its patched RTL
+.PHONY: metal-equivalence
+metal-equivalence: $(METAL_FINAL)/$(DESIGN_NAME).odb
+	$(MAKE) RTL_FILES="$(METAL_RTL_FILES)" BUILD=$(METAL_BUILD) $(METAL_ONLY) eco-equivalence-run

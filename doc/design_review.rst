@@ -239,3 +239,60 @@ Ids count within this section.
        gate in make and CI and prints what it reached.
      - ``make front-bench``
 
+
+Release 1.2
+-----------
+
+The plan for the spare pool and the metal-only revision was reviewed by one
+reviewer who had the requirements, the plan, the standard's figures and the
+design at release 1.1. All four findings were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - A metal-only revision started from the clamp revision would be
+       compared with a layout whose base layers are never made (the clamp
+       placed 315 new cells), so a layer comparison would report metal only
+       for masks that do not exist, and the mute would ship only with the
+       clamp.
+     - serious
+     - ``lagan_mod_metal`` starts from the base's final database and patches
+       the base RTL; its GDS is compared with the base's.
+     - ``[frozen]`` with ``base_layers`` against the base's final DEF in
+       sign-off; ``make layer-compare`` in the release run
+   * - R7
+     - Spares written after placement are not in the floorplan DEF, so the
+       floorplan check would not count them, and 15 clusters would take
+       utilization past 53% unseen.
+     - serious
+     - The floorplan check counts ``spare_*`` by name; the pool is 12
+       clusters (3,233 um2, 52.96%).
+     - ``make floorplan-check`` on the base's pool, seen failing on a pool
+       too large for the band (``runs/spare_pool.rst``)
+   * - R8
+     - The scan stitcher destroys every buffer and tie cell without a load,
+       ignoring ``dont_touch``, so a pool written before it loses its
+       repeaters and ties, and one written after it leaves the spare flops
+       out of the chains.
+     - serious
+     - The pool is written between global placement and stitching, the
+       stitcher's sweep skips ``spare_*``, and the spare map's count on the
+       final DEF is checked against the pool stage's list.
+     - ``make spare-map`` on the base and the metal-only revision; scan
+       shift through every chain of both; sign-off ``electrical`` on the
+       metal-only revision
+   * - R9
+     - A ninth bench run for the mute would add 0.2 to 0.5 million cycles
+       to a bench that already measured 35.8 to 40.3 s of CPU against 40 s.
+     - serious
+     - The mute is set and cleared inside the second pass of the ``reset``
+       run, in the gaps between strobes, with no new run.
+     - the metal-only revision's ``bench``, with per-run times
+       (``runs/bench_time.rst``)

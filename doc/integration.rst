@@ -3,7 +3,7 @@ Lagan-MOD integration notes
 
 ``lagan_mod`` is a hard block for the exciter chip, placed between the coder
 block to the north and the converter block to the south. It is delivered in
-two revisions, each as GDS, LEF, Liberty for the slow, typical and fast
+three revisions, each as GDS, LEF, Liberty for the slow, typical and fast
 corners, a Verilog netlist, SPEF by corner and SDC by mode.
 
 .. list-table::
@@ -18,25 +18,49 @@ corners, a Verilog netlist, SPEF by corner and SDC by mode.
    * - ECO (minimum-envelope clamp)
      - ``make eco-views``
      - ``build/lagan_mod_eco/views``
+   * - metal-only (output mute)
+     - ``make metal-views``
+     - ``build/lagan_mod_metal/views``
 
 The ECO revision is the base's routed layout with the clamp added by a
-metal and placement change of a few hundred cells. Both revisions share the
-outline, the pins, the SRAMs and their places, the clock tree's buffers and
-the power grid, and their LEF views give the same size and the same 76 pin
-shapes. Their GDS, netlists and SPEF differ inside the block. Their Liberty
-views are written from each revision's own layout and parasitics, and the
-SDC views name a reference register for the port budgets that is chosen in
-each layout. Either revision drops into the same place in the chip. The
-interface description gives the one functional difference, CONTROL bit 11
-(``floor_enable``).
+metal and placement change of a few hundred cells. The metal-only revision
+is the base's routed layout with the mute made from the base's spare cells
+by new wiring alone. All three share the outline, the pins, the SRAMs and
+their places, the clock tree's buffers and the power grid, and their LEF
+views give the same size and the same 76 pin shapes. Their GDS, netlists and
+SPEF differ inside the block. Their Liberty views are written from each
+revision's own layout and parasitics, and the SDC views name a reference
+register for the port budgets that is chosen in each layout. Any revision
+drops into the same place in the chip. The interface description gives the
+functional differences, CONTROL bit 11 (``floor_enable``) and bit 12
+(``mute``).
 
-Release 1.2 adds a third revision, the metal-only ``lagan_mod_metal``, in
-which CONTROL bit 12 (chain bit 44, ``mute``) sends every symbol as zero
-samples while processing goes on (specification, Output mute). In the base
-and ECO revisions the bit is a shift flop of the chain with no function. It
-reads back as written in all three, so a host can write the same sets to
-every revision, and a host that leaves the bit at 0 sees the base revision's
-output from the metal-only revision.
+The metal-only revision's CONTROL bit 12 (chain bit 44, ``mute``) sends every
+symbol as zero samples while processing goes on (specification, Output
+mute). In the base and ECO revisions the bit is a shift flop of the chain
+with no function. It reads back as written in all three, so a host can write
+the same sets to every revision, and a host that leaves the bit at 0 sees the
+base revision's output from the metal-only revision.
+
+Spare cells and masks
+---------------------
+
+From release 1.2 the base layout carries 184 spare cells in twelve clusters,
+one in the pins column and eleven in the channels of columns 1 to 5
+(``doc/spares.png``). Each cluster holds inverters, a ``sg13g2_buf_8``
+repeater, NAND2, NOR2, AOI21, OAI21, XOR2, MUX2, two scan flops on ``clk``,
+two antenna diodes and its own tie cells; the pins column's cluster adds two
+scan flops on ``ring_clk`` and two more multiplexers. ``doc/spare_map.csv``
+lists every spare with its master, clock, place and cluster, so a fix can be
+planned without the database. Spare flops are on the ungated clock trees and
+in the scan chains.
+
+The metal-only revision keeps every cell of the base in its place, fill
+included. Its GDS differs from the base's in Metal2, Metal3, Metal4 and
+Metal5 and in Via1, Via2, Via3 and Via4 alone (``make layer-compare``), so
+it needs those eight masks and reuses every other mask of the base, Metal1,
+TopVia1 and TopMetal1 among them. The ECO revision placed new cells, so it
+needs a full mask set.
 
 Release 1.1 builds both revisions on the DRM30 frame structure and replaces
 release 1.0 in the same footprint. The outline, the pin shapes, the SRAM
