@@ -434,24 +434,32 @@ def write_tcl(patch, spares, chosen, edits, used, arguments, report):
     for edit in edits:
         if edit[0] == "net":
             lines.append(f"set metal_net({edit[1]}) [metal_new_net {edit[1]}]")
+    # each load takes the copy of its net driven nearest to it: the driver's own net or a repeater's output
+    taps = {}
     for source, chain in repeated.items():
         previous = reference(source)
+        taps[source] = [(driver_place(source), previous)]
         for name in chain:
             net = f"{name}_out"
             lines.append(f"metal_use {{{name}}} A {previous}")
             lines.append(f"set metal_net({net}) [metal_new_net {net}]")
             lines.append(f"metal_use {{{name}}} X $metal_net({net})")
             previous = f"$metal_net({net})"
-        repeated[source] = previous
+            taps[source].append((patch.positions[name], previous))
+
+    def tap(source, load):
+        if source not in taps:
+            return reference(source)
+        place = patch.positions.get(load) or patch.base_position(load)
+        return min(taps[source], key=lambda item: math.dist(item[0], place))[1]
+
     for edit in edits:
         if edit[0] == "connect":
             lines.append(f"metal_use {{{edit[1]}}} {edit[2]} {reference(edit[3])}")
         elif edit[0] == "input":
-            target = repeated.get(edit[3], reference(edit[3]))
-            lines.append(f"metal_use {{{edit[1]}}} {edit[2]} {target}")
+            lines.append(f"metal_use {{{edit[1]}}} {edit[2]} {tap(edit[3], edit[1])}")
         elif edit[0] == "reconnect":
-            target = repeated.get(edit[3], reference(edit[3]))
-            lines.append(f"metal_reconnect {{{edit[1]}}} {edit[2]} {target}")
+            lines.append(f"metal_reconnect {{{edit[1]}}} {edit[2]} {tap(edit[3], edit[1])}")
 
     with open(arguments.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
