@@ -31,7 +31,7 @@ if {![info exists ::env(PATH_SELECTION)] || $::env(PATH_SELECTION)} {
     }
 }
 
-# the worst path into each named register, in both revisions
+# the worst path into each named register
 if {[info exists ::env(PATH_TO)]} {
     foreach name $::env(PATH_TO) {
         set path [find_timing_paths -to [get_pins $name/D] -path_delay $side]
