@@ -251,8 +251,8 @@ early: $(BUILD)/4_place.odb
 	test -f signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
 
-# every stage from the sources, then the sign-off of the three revisions, each in both modes, side by side, and then
-# the project's own checks on each and the front unit bench; the command's verdicts are kept for the exit status
+# every stage from the sources, then the sign-off of the three revisions, each in both modes, two at a time, and
+# then the project's own checks on each and the front unit bench; the command's verdicts are kept for the exit status
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES) \
          eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views \
