@@ -1056,7 +1056,10 @@ The first strobe after a core reset starts processing the first symbol and
 sends nothing. A strobe that finds the engine inside an operation other than
 a copy lets that operation finish (at most one transform) before the next
 symbol starts, whose deadline still counts from the strobe. The output stage
-offers at most one sample every two cycles.
+offers a processed symbol's samples at most one every two cycles, since each
+buffer word is fetched by a read of two cycles, and a zero symbol's, which
+need no read, at up to one a cycle; a zero symbol's first sample is offered
+two cycles sooner after its start.
 
 Before the first symbol and between symbols ``iq_valid`` is low.
 
