@@ -24,6 +24,12 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``eco_1_1``                sign-off           0 (+0.775)          0      +0.003    0 (incremental)       0             871,592
 ``release_1_1`` base       sign-off           0 (+1.242)          0      +0.082    0                     0             864,228
 ``release_1_1`` ECO        sign-off           0 (+1.248)          0      +0.082    0 (incremental)       0             868,954
+``spare_pool``             global placement   not run             -      not run   not run               not run       774,698
+``base_1_2``               sign-off           0 (+1.389)          0      +0.101    0                     0             869,969
+``metal_eco``              sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             869,969
+``release_1_2`` base       sign-off           0 (+1.389)          0      +0.101    0                     0             869,969
+``release_1_2`` ECO        sign-off           0 (+1.389)          0      +0.101    0 (incremental)       0             874,637
+``release_1_2`` metal      sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             869,969
 =========================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
@@ -46,6 +52,13 @@ the pins; ``release_1_1`` is the release run of commit 776af2a, with release 1.0
 held back in repair (``runs/base_1_1.rst``).
 ``runs/trace_baseline.rst`` records the new trace baseline and ``runs/bench_time.rst`` the bench's times in both
 releases.
+
+``spare_pool`` is release 1.2's spare pool at global placement, its area the placed netlist's cells and the
+spares as the floorplan check counts them. ``base_1_2`` records the hold repair after routing and the base's
+closure with the pool, ``metal_eco`` the metal-only revision's rewiring of spares, and ``release_1_2`` the release
+run of commit 3889f0a, in which the three revisions were signed off together; the base's and the metal-only
+revision's areas are equal because the change placed no cell. ``runs/cell_interleaving.rst`` compares the
+interleaving with the standard and ran no layout.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.

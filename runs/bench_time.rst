@@ -233,3 +233,61 @@ in the release run of 4e28b0f, whose layout was later replaced), so the
 margin to the 40 s did not shrink. The time still goes where the record above
 says: the superframe run is about half of it, the workload a quarter and
 ``modes`` a sixth, all in the generated model's evaluation of the design.
+
+Release 1.2
+-----------
+
+The base and clamp benches are release 1.1's. The metal-only revision's
+bench is the base's with the mute set and cleared inside the second pass of
+the ``reset`` run, in the 32,200-cycle gaps between strobes, so it simulates
+the same cycles in every run. In the release run of commit 3889f0a the
+sign-offs ran two at a time and each started once the previous one's bench
+had ended, so no two benches shared the machine. CPU seconds per run, from
+the end of each run's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - ECO
+     - Metal-only
+   * - ``test=workload``
+     - 7.24
+     - 5.88
+     - 5.60
+   * - ``test=superframe``
+     - 14.46
+     - 12.48
+     - 13.33
+   * - ``test=modes``
+     - 4.09
+     - 3.70
+     - 3.85
+   * - ``test=framing``
+     - 0.43
+     - 0.23
+     - 0.37
+   * - ``test=abnormal``
+     - 1.50
+     - 0.70
+     - 0.84
+   * - ``test=reset``
+     - 0.96
+     - 0.67
+     - 0.65
+   * - ``test=backpressure,seed=2``
+     - 0.31
+     - 0.28
+     - 0.48
+   * - ``test=floor``
+     -
+     - 1.21
+     -
+   * - total (``rtl_simulation_s``)
+     - 28.98
+     - 25.14
+     - 25.12
+
+In the first sign-off of all three side by side, with benches also kept
+apart but other runs beside them, the totals were 34.8, 32.4 and 27.2 s.

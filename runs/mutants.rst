@@ -80,3 +80,22 @@ new numbers (9, 18, 19, 99, 105), and one new.
 The ECO revision's draw left the same six (its numbers 6, 8, 18, 19, 99,
 105). With the longer ``modes`` run the release run's counts are in
 ``runs/release_1_1.rst``.
+
+Release 1.2
+-----------
+
+The base and clamp revisions keep release 1.1's RTL, and their draws in the
+release run of commit 3889f0a left the same five survivors (base 9, 18, 19,
+99, 105; ECO 8, 18, 19, 99, 105): 27 of 30 caught overall and 18 of 20 in
+control logic in each. The metal-only revision's draw on its patched copy
+left the same five (9, 18, 19, 99, 105), with the same counts. One of its
+control mutants fell on the mute's path, ``send_zero`` stuck at 1
+(number 107), and ``framing`` caught it; none fell on the bit's registers
+or on the OR of the send decision.
+
+The metal-only bench was also run on three scratch copies of the patched
+RTL, each with one fault in the mute (the mute ignored, a muted symbol
+counted as a zero symbol, the guard of a muted symbol forced to 0). The
+``reset`` run failed on each (``symbol 1 (1 A) sample 0: expected 00000000,
+seen 062a0875``; ``zero symbols 2, expected 0``; a cut-symbol count
+mismatch), and the other ten items passed.
