@@ -1,9 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 is the commit that records this run (``Record release 1.2``,
-the README names it), which holds the figures of its release run in
-``runs/signoff.csv``; the run was made on commit 3889f0a, whose sources
+Release 1.2 is commit d550e77, which holds the figures of its release run
+in ``runs/signoff.csv``; the run was made on commit 3889f0a, whose sources
 (RTL, patches, benches, flow, settings and sign-off configurations) are
 those of the release commit. ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone
 of 3889f0a beside the project's folder, so that the lock comparison could
