@@ -22,7 +22,8 @@ The final databases are deterministic: the base's final DEF of the release
 run equals the one built earlier in the project's folder (SHA-256 beginning
 01aeb4992c4ae8db). The pin shapes of the metal-only revision's LEF view
 equal release 1.1's (antenna figures aside). ``make metal-equivalence`` on
-the release run's metal-only netlist ended EQUIVALENT (exit 0).
+the release run's metal-only netlist and ``make eco-equivalence`` on its
+clamp netlist both ended EQUIVALENT (exit 0).
 
 Earlier runs
 ------------
