@@ -5,8 +5,8 @@ Sign-off from a clean checkout
 d3713f0 with an empty build folder. It synthesized, laid out and routed the
 design, wrote the GDS and the views, ran ``signoff run
 signoff/lagan_mod.toml --record`` and then the project's own checks. The
-clone stood outside the project's folder tree, so the lock comparison had no
-``shared/lock`` to read and printed N/A; run from the project folder it
+clone stood outside the project's folder tree, so the lock comparison found
+no locked files beside it and printed N/A; run from the project folder it
 passes. The figures it recorded are committed in ``runs/signoff.csv``
 (written by ``signoff run --record``).
 
