@@ -169,3 +169,14 @@ equivalence of the placed netlist (31 s), the ECO's patched copy (3 s) and
 its ``lock,design,bench`` (85 s). The same steps on 4e28b0f, whose code
 differs only in the pins and the load margin, took 9 minutes 27 s on an
 otherwise idle machine.
+
+Built again from its record commit
+----------------------------------
+
+After the release 1.2 run, a plain ``make signoff`` ran in a fresh clone of
+bd61eff, the commit that holds this release's ``runs/signoff.csv``, beside
+the project's folder with an empty build folder. In 44 minutes it ended in
+``SIGNOFF PASS`` for ``lagan_mod`` (30 passed) and ``lagan_mod_eco`` (31
+passed), ``record`` compared (19 of 19 and 20 of 20 figures), and every
+project check and the front unit bench passed; the make exited 0. Setup
++1.242 and +1.248 ns, hold +0.082 ns and 315 ECO instances, as recorded.
