@@ -212,7 +212,8 @@ $(VIEWS)/$(DESIGN_NAME).%.sdc: $(FINAL)/$(DESIGN_NAME).odb flow/mode_view.tcl $(
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(FINAL)/$(DESIGN_NAME).odb flow/timing_views.tcl $(SDC_FILES)
 	mkdir -p $(VIEWS)
-	INPUT_DB=$< VIEW_LIB_FILES="$(VIEW_LIB_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) VIEW_SDC=flow/$(DESIGN_NAME).func.sdc \
+	INPUT_DB=$< VIEW_LIB_FILES="$(VIEW_LIB_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
+	    VIEW_SDC=flow/$(DESIGN_NAME).func.sdc \
 	    VIEW_LIBRARY=$(DESIGN_NAME)_$* OUTPUT_LIB=$(VIEWS)/$(DESIGN_NAME)_$*.lib OUTPUT_SPEF=$(VIEWS)/$(DESIGN_NAME)_$*.spef \
 	    $(call layout_step,flow/timing_views.tcl,view_$*)
 
@@ -258,9 +259,29 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
          eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views \
          metal-source $(METAL_SYNTH_NETLIST) $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds metal-views
 	scripts/signoff_revisions.sh $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
-	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare spare-map CLOCK_REPORT_STAGE=8_hold
+	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare spare-map views-check views-arrivals CLOCK_REPORT_STAGE=8_hold
 	$(MAKE) eco-checks eco-paths metal-checks metal-paths front-bench
 	exit $$(cat build/signoff_status)
+
+# the timing views in corner order: every clock-to-output arc shorter at the fast corner than at the typical one,
+# and there than at the slow one
+.PHONY: views-check
+views-check: $(VIEW_FILES)
+	scripts/check_views.py $(VIEWS) --design $(DESIGN_NAME)
+
+# output-port arrivals on the views' parasitics against sign-off's, at every corner, on the last sign-off run's layout
+.PHONY: views-arrivals
+views-arrivals: $(VIEW_FILES)
+	for run in "slow slow_1p08V_125C" "typ typ_1p20V_25C" "fast fast_1p32V_m40C"; do set -- $$run; \
+	    for source in signoff view; do \
+	        if [ $$source = signoff ]; then spef=$(SIGNOFF_OUT)/$(DESIGN_NAME)/parasitics/$$2.spef; \
+	        else spef=$(VIEWS)/$(DESIGN_NAME)_$$1.spef; fi; \
+	        SIGNOFF_DIR=$(SIGNOFF_OUT)/$(DESIGN_NAME) PATH_CORNER=$$2 PATH_SDC=flow/$(DESIGN_NAME).func.sdc \
+	            PORT_SPEF=$$spef $(OPENROAD) scripts/port_arrivals.tcl > $(REPORTS)/arrivals_$$1_$$source.rpt 2>&1 \
+	            || { tail -20 $(REPORTS)/arrivals_$$1_$$source.rpt; exit 1; }; \
+	    done; \
+	done
+	scripts/compare_arrivals.py $(REPORTS) slow typ fast
 
 # the spare map of a final layout, with its count against the pool stage's list
 SPARE_DEF ?= $(FINAL)/$(DESIGN_NAME).def
@@ -396,6 +417,7 @@ eco-checks: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_SYNTH_NETLIST)
 	$(MAKE) floorplan-check CHECK_DEF=$(ECO_FINAL)/$(DESIGN_NAME).def
 	$(MAKE) $(ECO_ONLY) BUILD=$(ECO_BUILD) clock-report CLOCK_REPORT_STAGE=eco CLOCK_REPORT_DB=$(ECO_FINAL)/$(DESIGN_NAME).odb
 	scripts/eco_frozen.py $(FINAL)/$(DESIGN_NAME).def $(ECO_FINAL)/$(DESIGN_NAME).def
+	$(MAKE) $(ECO_ONLY) BUILD=$(ECO_BUILD) views-check
 	scripts/trace_compare.py --design $(ECO_SOURCE)/design.json --work build/trace_eco
 
 # hand-off views and the project's own checks of the metal-only revision; its scan chains are the base's
@@ -411,6 +433,7 @@ metal-checks: $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_SYNTH_NETLIST)
 	$(MAKE) $(METAL_ONLY) BUILD=$(METAL_BUILD) clock-report CLOCK_REPORT_STAGE=metal CLOCK_REPORT_DB=$(METAL_FINAL)/$(DESIGN_NAME).odb
 	$(MAKE) spare-map SPARE_DEF=$(METAL_FINAL)/$(DESIGN_NAME).def SPARE_MAP=$(METAL_BUILD)/spare_map.csv
 	$(MAKE) layer-compare
+	$(MAKE) $(METAL_ONLY) BUILD=$(METAL_BUILD) views-check
 	scripts/trace_compare.py --design $(METAL_SOURCE)/design.json --work build/trace_metal
 
 # the metal-only revision's GDS against the base's, layer by layer: only metal and via layers may differ

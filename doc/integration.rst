@@ -104,6 +104,29 @@ tree delivers ``clk`` and ``ring_clk`` to the pins with its own insertion
 delay, and the block's own insertion delay (1.94 ns on average at the slow
 corner) is part of the block's Liberty view.
 
+Timing views
+------------
+
+Each revision's Liberty views are written one corner at a time, each from
+the layout with that corner's libraries alone and from that corner's SPEF,
+with the functional constraints less their driving cells. Every corner's
+SPEF is extracted with the flow's rules, which sign-off extracts with; the
+slow and fast SPEF scale the capacitance by 1.12 and 0.88, as sign-off's
+parasitics of those corners do. On the base layout, every output port's
+arrival on the views' parasitics came 0.016 to 0.151 ns earlier than on
+sign-off's, at every corner (``runs/timing_views.rst``): keep 0.15 ns in
+hand for setup into the chip from the block's outputs. ``make views-check``
+checks that every clock-to-output arc is shorter at the fast corner than at
+the typical one and there than at the slow one.
+
+Use the slow and fast views of release 1.2.1 or later only. Releases 1.0,
+1.1 and 1.2 made their slow and fast views from another rule set, which
+gives this layout 2.3 to 2.9 times the capacitance: their fast views put
+some outputs up to 1.9 ns later than the block drives them, which would
+hide hold faults in the chip, and their slow views up to 5.9 ns later. Their
+typical views and every other view stand. Release 1.2.1 has the layouts of
+release 1.2 and replaces any of them in the same footprint.
+
 Routing layers
 --------------
 

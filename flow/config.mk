@@ -122,13 +122,18 @@ export ANTENNA_RATIO_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # hand-off views
-# the slow and fast views take the kit's largest and smallest extraction rules, the typical one the flow's own
+# every corner's parasitics come from the flow's extraction rules, which sign-off extracts with, and the slow and
+# fast corners scale the capacitance as sign-off's parasitics of those corners do (C_UNIT 1.12 and 0.88). The kit's
+# 'magic' rule sets, which the views took before, give 2.3 to 2.9 times the capacitance on this layout, so that the
+# fast view's clock-to-output came out later than the typical view's (runs/timing_views.rst).
 export VIEW_CORNERS = slow typ fast
 export VIEW_MODES = func shift
-KIT_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-VIEW_RCX_slow = $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+VIEW_RCX_slow = $(RCX_RULES)
 VIEW_RCX_typ = $(RCX_RULES)
-VIEW_RCX_fast = $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+VIEW_RCX_fast = $(RCX_RULES)
+VIEW_CAP_SCALE_slow = 1.12
+VIEW_CAP_SCALE_typ = 1
+VIEW_CAP_SCALE_fast = 0.88
 VIEW_LIB_slow = $(SLOW_LIB_FILES)
 VIEW_LIB_typ = $(TYP_LIB_FILES)
 VIEW_LIB_fast = $(FAST_LIB_FILES)

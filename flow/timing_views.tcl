@@ -24,5 +24,17 @@ source $::env(SETRC_FILE)
 set_thread_count $::env(THREADS)
 extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
 write_spef $::env(OUTPUT_SPEF)
+
+# the corner's capacitance scale goes into the header's capacitance unit, as in sign-off's parasitics of the corner
+set scale $::env(VIEW_CAP_SCALE)
+set in [open $::env(OUTPUT_SPEF)]
+set text [read $in]
+close $in
+if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "no '*C_UNIT 1 PF' line in $::env(OUTPUT_SPEF)"
+}
+set out [open $::env(OUTPUT_SPEF) w]
+puts -nonewline $out $text
+close $out
 read_spef $::env(OUTPUT_SPEF)
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(OUTPUT_LIB)

@@ -60,5 +60,9 @@ run of commit 3889f0a, in which the three revisions were signed off together; th
 revision's areas are equal because the change placed no cell. ``runs/cell_interleaving.rst`` compares the
 interleaving with the standard and ran no layout.
 
+``runs/timing_views.rst`` records the correction of the slow and fast hand-off views (release 1.2.1): their
+parasitics, the order of their clock-to-output arcs and the output-port arrivals on them against sign-off's. It
+changed no layout.
+
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.
