@@ -291,3 +291,7 @@ the end of each run's log:
 
 In the first sign-off of all three side by side, with benches also kept
 apart but other runs beside them, the totals were 34.8, 32.4 and 27.2 s.
+
+A plain ``make signoff`` of d550e77 on a newly installed machine, with the
+project's CI running beside the first two benches, gave totals of 30.6, 35.0
+and 34.9 s (``runs/release_1_2.rst``, Built again).

@@ -151,3 +151,24 @@ the same build, side by side, and compared the figures with the
 Nothing is open. The bench's CPU time was 28.3 s (base) and 28.2 s (ECO) in
 these runs. The release bars leave out the kit's extra DRC rules at this
 size; the run above ran them and passed.
+
+Built again from its record commit
+----------------------------------
+
+Release 1.0 is named by commit 62ff97f, which added this run's
+``runs/signoff.csv`` and changed no source after 1436e1c. A plain ``make
+signoff``, as the README gives it, ran in a fresh clone of 62ff97f beside
+the project's folder, with an empty build folder, on a newly installed
+machine of the same kind and the same tool versions, after the release 1.2
+run. In 52 minutes it ended in ``SIGNOFF PASS`` for ``lagan_mod`` (30
+passed) and ``lagan_mod_eco`` (31 passed), ``record`` compared (19 of 19 and
+20 of 20 figures), and every project check passed (scan shift, four-state
+reset of RTL and netlist, floorplan, clock report, ECO frozen, trace
+comparison); the make exited 0. Setup +1.257 and +1.043 ns, hold +0.046
+and +0.051 ns and 304 ECO instances, as recorded; the final DEFs again
+began 35902c783e79 (base) and a0430a96941508af (ECO) in SHA-256. The
+benches took 32.8 and 30.3 s of CPU.
+
+The slow and fast timing views that this commit builds are not to be used
+(``runs/timing_views.rst``): ``scripts/check_views.py`` printed ``VIEWS
+FAIL`` on both revisions' views of this run.

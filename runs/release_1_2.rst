@@ -171,3 +171,21 @@ Bench times
      - 25.12
 
 ``runs/bench_time.rst`` gives the times by run.
+
+Built again from its record commit
+----------------------------------
+
+A plain ``make signoff``, as the README gives it, ran in a fresh clone of
+d550e77 beside the project's folder, with an empty build folder on a newly
+installed machine of the same kind and the same tool versions. In 88
+minutes (the project's CI ran beside it for its first 14) it ended in
+``SIGNOFF PASS`` for ``lagan_mod`` (30 passed), ``lagan_mod_eco`` (31) and
+``lagan_mod_metal`` (31), ``record`` compared in each (19 of 19, 20 of 20
+and 20 of 20 figures), and every project check and the front unit benches
+passed; the make exited 0. Setup +1.389 ns in all three, hold +0.101,
++0.101 and +0.102 ns, 307 ECO instances, as recorded; the base's final DEF
+again had the SHA-256 beginning 01aeb4992c4ae8db. The benches took 30.6,
+35.0 and 34.9 s of CPU (``rtl_simulation_s``).
+
+The slow and fast timing views that this commit builds are not to be used;
+``runs/timing_views.rst`` gives the reason and release 1.2.1 the correction.
