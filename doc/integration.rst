@@ -110,12 +110,14 @@ Timing views
 Each revision's Liberty views are written one corner at a time, each from
 the layout with that corner's libraries alone and from that corner's SPEF,
 with the functional constraints less their driving cells. Every corner's
-SPEF is extracted with the flow's rules, which sign-off extracts with; the
-slow and fast SPEF scale the capacitance by 1.12 and 0.88, as sign-off's
-parasitics of those corners do. On the base layout, every output port's
-arrival on the views' parasitics came 0.016 to 0.151 ns earlier than on
-sign-off's, at every corner (``runs/timing_views.rst``): keep 0.15 ns in
-hand for setup into the chip from the block's outputs. ``make views-check``
+SPEF is extracted with the flow's rules and the technology LEF's cut
+resistances, as sign-off extracts; the slow and fast SPEF scale the
+capacitance by 1.12 and 0.88, as sign-off's parasitics of those corners do.
+On the base layout, every output port's arrival on the views' parasitics
+lay within 0.004 ns before and 0.063 ns after its arrival on sign-off's, at
+every corner, and within 0.015 ns after at the fast corner
+(``runs/timing_views.rst``): keep 15 ps in hand for hold in the chip on the
+block's outputs. ``make views-check``
 checks that every clock-to-output arc is shorter at the fast corner than at
 the typical one and there than at the slow one.
 

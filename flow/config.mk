@@ -122,8 +122,9 @@ export ANTENNA_RATIO_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # hand-off views
-# every corner's parasitics come from the flow's extraction rules, which sign-off extracts with, and the slow and
-# fast corners scale the capacitance as sign-off's parasitics of those corners do (C_UNIT 1.12 and 0.88). The kit's
+# every corner's parasitics come from the flow's extraction rules and the technology LEF's cut resistances, as
+# sign-off extracts, and the slow and fast corners scale the capacitance as sign-off's parasitics of those corners
+# do (C_UNIT 1.12 and 0.88). The kit's
 # 'magic' rule sets, which the views took before, give 2.3 to 2.9 times the capacitance on this layout, so that the
 # fast view's clock-to-output came out later than the typical view's (runs/timing_views.rst).
 export VIEW_CORNERS = slow typ fast

@@ -22,6 +22,30 @@ uplevel #0 [constraints_without_drivers $::env(VIEW_SDC)]
 
 source $::env(SETRC_FILE)
 set_thread_count $::env(THREADS)
+
+# setRC.tcl gives the cuts a tenth of their resistance; the extraction takes the technology LEF's, as sign-off does
+proc lef_cut_resistances {file} {
+    set in [open $file]
+    set layer ""
+    set type ""
+    set result {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set type ""; continue }
+        if {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} { set type $kind; continue }
+        if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} { dict set result $layer $ohms }
+        if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} { set layer ""; set type "" }
+    }
+    close $in
+    return $result
+}
+set cuts [lef_cut_resistances $::env(TECH_LEF)]
+if {[dict size $cuts] == 0} { error "no cut resistance read from $::env(TECH_LEF)" }
+dict for {layer ohms} $cuts {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "cut layer $layer of the technology LEF is not in the database" }
+    $tech_layer setResistance $ohms
+    puts "views: $layer $ohms ohm a cut"
+}
 extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
 write_spef $::env(OUTPUT_SPEF)
 

@@ -12,16 +12,22 @@ the top. From release 1.2.1 every corner's view takes the flow's rules, and
 the slow and fast views scale the capacitance as sign-off's parasitics of
 those corners do (``*C_UNIT`` 1.12 and 0.88 in sign-off's SPEF headers);
 ``flow/timing_views.tcl`` writes the scale into the view's SPEF header
-before the timing model is written from it. Each corner's view is still
-written in a session of its own, with one corner's libraries loaded.
+before the timing model is written from it. The extraction also takes the
+cuts' resistance from the technology LEF (20 ohm for Via1 to Via4), as
+sign-off does, where the platform's ``setRC.tcl``, which the script sources,
+gives them a tenth of it (the same cause as in ``runs/base_1_2.rst``, Hold
+after detailed routing). Each corner's view is still written in a session of
+its own, with one corner's libraries loaded.
 
 Where the figures come from
 ---------------------------
 
 Before: the views that ``make signoff`` of a clean checkout of d550e77 built
-(``runs/release_1_2.rst``, Built again). After: the views written by the
-corrected script on the same final database (the base's final DEF, SHA-256
-beginning 01aeb4992c4ae8db, in both builds). Arrivals: ``make
+(``runs/release_1_2.rst``, Built again). Rules only: the views written with
+the flow's rules and the corner scale but the cuts as ``setRC.tcl`` leaves
+them (commit 8d21041). After: the views of the corrected script. All three
+were written from the same final database (the base's final DEF, SHA-256
+beginning 01aeb4992c4ae8db, in every build). Arrivals: ``make
 views-arrivals``, which times every output port on sign-off's layout and
 libraries of each corner, once with sign-off's parasitics of that corner
 and once with the view's SPEF, on that run's sign-off folder.
@@ -51,50 +57,60 @@ Sum of every net's total capacitance in the SPEF, 58,400 nets:
      - 386.8 pF
      - 374.9 pF
 
-One net shows the effect: the inverter that drives ``iq_valid`` and three
-other loads sees 0.26 pF on sign-off's fast parasitics and 0.85 pF on the
-fast view's, and the port's latest arrival at the fast corner is 1.70 ns on
-sign-off's parasitics, 2.93 ns on the old fast view's and 1.61 ns on the
-new one's.
+The cut resistances change no capacitance. One net shows the effect: the
+inverter that drives ``iq_valid`` and three other loads sees 0.26 pF on
+sign-off's fast parasitics and 0.85 pF on the old fast view's. The port's
+latest arrival at the fast corner is 1.696 ns on sign-off's parasitics,
+2.926 ns on the old fast view's, 1.606 ns with the rules only and 1.697 ns
+after; at the slow corner 4.355, 8.164, 4.257 and 4.359 ns.
 
 Arrivals at the output ports
 ----------------------------
 
 View minus sign-off, over the 44 output ports, latest (setup) and earliest
-(hold) arrival:
+(hold) arrival, in ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Before, latest
-     - Before, earliest
-     - After, latest
-     - After, earliest
-   * - slow
-     - +0.469 to +5.856 ns
-     - +0.395 to +4.620 ns
-     - -0.141 to -0.017 ns
-     - -0.123 to -0.016 ns
-   * - typical
-     - -0.151 to -0.022 ns
-     - -0.135 to -0.020 ns
+   * - Corner, arrival
+     - Before
+     - Rules only
+     - After
+   * - slow, latest
+     - +0.469 to +5.856
+     - -0.141 to -0.017
+     - -0.004 to +0.063
+   * - slow, earliest
+     - +0.395 to +4.620
+     - -0.123 to -0.016
+     - -0.002 to +0.049
+   * - typical, latest
+     - -0.151 to -0.022
      - the same
+     - -0.002 to +0.035
+   * - typical, earliest
+     - -0.135 to -0.020
      - the same
-   * - fast
-     - +0.127 to +1.914 ns
-     - +0.105 to +1.496 ns
-     - -0.151 to -0.025 ns
-     - -0.139 to -0.022 ns
+     - -0.001 to +0.027
+   * - fast, latest
+     - +0.127 to +1.914
+     - -0.151 to -0.025
+     - -0.002 to +0.019
+   * - fast, earliest
+     - +0.105 to +1.496
+     - -0.139 to -0.022
+     - -0.001 to +0.015
 
-After the change the views' parasitics give every output port an arrival
-0.016 to 0.151 ns earlier than sign-off's at every corner; the largest
-differences are on ``scan_out[5]`` to ``scan_out[7]``, whose nets are the
-longest, and the smallest on ``ring_out``. The rules are the same: the
-remaining difference is between the layout tool's extraction, which writes
-the views, and sign-off's. For hold at the top the earlier arrival is on
-the safe side; for setup a chip should keep 0.15 ns in hand on the block's
-output ports (integration notes, Timing views).
+After both changes every output port's arrival on the views' parasitics
+lies within 0.004 ns before and 0.063 ns after sign-off's; the largest
+difference is on ``scan_out[2]``, the smallest on ``scan_out[0]``. The rest
+is between the layout tool's extraction, which writes the views, and
+sign-off's, which reads small nets a little lighter (``runs/base_1_2.rst``).
+A later arrival is on the safe side for setup into the chip; for hold at
+the fast corner the views may put an output up to 15 ps later than
+sign-off's parasitics do, so a chip should keep 15 ps in hand on the
+block's outputs (integration notes, Timing views).
 
 Order of the Liberty views
 --------------------------
@@ -108,7 +124,10 @@ tables on six pins out of order (``iq_valid``, ``scan_out[5]`` to
 ``scan_out[7]``; ``iq_valid`` rising: fast 2.667, typical 2.335, slow
 7.499 ns), fast/typical ratios of 0.79 to 1.18 and slow/typical ratios of
 2.09 to 3.38. On the corrected views it printed ``VIEWS PASS``: 44 output
-pins, 88 tables, fast/typical 0.61 to 0.65, slow/typical 1.63 to 1.71. On an
+pins, 88 tables, fast/typical 0.62 to 0.67, slow/typical 1.60 to 1.69 (0.61
+to 0.65 and 1.63 to 1.71 with the rules only). On the views that ``make
+signoff`` of 62ff97f (release 1.0) built it printed ``VIEWS FAIL`` in both
+revisions, and on those of d550e77's metal-only revision too. On an
 empty fast view it stops with exit 2. ``scripts/compare_arrivals.py`` stopped
 with exit 2 on its first reports, which held no arrival.
 
