@@ -295,3 +295,6 @@ apart but other runs beside them, the totals were 34.8, 32.4 and 27.2 s.
 A plain ``make signoff`` of d550e77 on a newly installed machine, with the
 project's CI running beside the first two benches, gave totals of 30.6, 35.0
 and 34.9 s (``runs/release_1_2.rst``, Built again).
+
+The plain ``make signoff`` of ca07c82 (release 1.2.1), alone on the machine,
+gave 22.2, 34.7 and 30.5 s (``runs/release_1_2_1.rst``).
