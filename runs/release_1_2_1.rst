@@ -66,5 +66,22 @@ failed``. ``make views-arrivals`` on the base:
 Release bars
 ------------
 
-``signoff run --release`` on each revision, on the same build with its own
-output folder, has no result recorded here yet.
+``signoff run --release`` then ran on each revision on the same build, each
+with its own output folder, two at a time and no two benches together
+(``SIGNOFF_OUT_ROOT`` with ``scripts/signoff_revisions.sh --release``), in
+48 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing is open. The benches took 33.2, 31.5 and 24.3 s of CPU; CI ran
+beside the first two. Among sign-off's notes, its parasitics note reads
+"IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance
+times 1.12 and 0.88", which is the scaling that the views now follow, and
+its ``equiv`` check notes in every revision that about 480 of about 20,500
+compare points, the FFT banks' SRAM address pins among them, rest on 20,000
+random cycles and not on a proof (README, Open).
