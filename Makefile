@@ -261,6 +261,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
 	scripts/signoff_revisions.sh $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
 	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare spare-map views-check views-arrivals CLOCK_REPORT_STAGE=8_hold
 	$(MAKE) eco-checks eco-paths metal-checks metal-paths front-bench
+	$(MAKE) final-equivalence eco-equivalence metal-equivalence
 	exit $$(cat build/signoff_status)
 
 # the timing views in corner order: every clock-to-output arc shorter at the fast corner than at the typical one,
@@ -293,6 +294,11 @@ spare-map: $(SPARE_DEF)
 # the placed netlist against the RTL
 equivalence: $(BUILD)/4_place.odb
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/4_place.v,$(BUILD)/synth/hints)
+
+# the final netlist against the RTL, with the SRAMs compared at their pins
+.PHONY: final-equivalence
+final-equivalence: $(FINAL)/$(DESIGN_NAME).odb
+	$(call equivalence,$(BUILD)/equivalence_final,$(FINAL)/$(DESIGN_NAME).v,$(BUILD)/synth/hints)
 
 clean:
 	rm -rf $(BUILD)
