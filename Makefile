@@ -259,7 +259,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
          eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views \
          metal-source $(METAL_SYNTH_NETLIST) $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds metal-views
 	scripts/signoff_revisions.sh $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
-	$(MAKE) scan-shift reset-check floorplan-check clock-report trace-compare spare-map views-check views-arrivals CLOCK_REPORT_STAGE=8_hold
+	$(MAKE) scan-shift chain-clocks reset-check floorplan-check clock-report trace-compare spare-map views-check views-arrivals CLOCK_REPORT_STAGE=8_hold
 	$(MAKE) eco-checks eco-paths metal-checks metal-paths front-bench
 	$(MAKE) final-equivalence eco-equivalence metal-equivalence
 	exit $$(cat build/signoff_status)
@@ -316,6 +316,18 @@ reset-check: $(SYNTH_NETLIST)
 
 scan-shift: $(FINAL)/$(DESIGN_NAME).odb
 	scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)
+
+# every scan chain of a layout holds flip-flops of one clock: chains and clocks traced through the layout's nets,
+# and the chain file that the scan shift simulation reads compared with them (CI runs it on the stitched placement)
+.PHONY: chain-clocks
+CHAIN_DEF ?= $(FINAL)/$(DESIGN_NAME).def
+CHAIN_FILE ?= $(SCAN_CHAIN_FILE)
+CHAIN_NAME ?= $(DESIGN_NAME)
+CHAIN_REPORT ?= $(REPORTS)/chain_clocks.rpt
+chain-clocks:
+	@mkdir -p $(dir $(CHAIN_REPORT))
+	scripts/check_chain_clocks.py $(CHAIN_DEF) --liberty $(SLOW_LIB_FILES) --chains $(CHAIN_FILE) --name "$(CHAIN_NAME)" \
+	    > $(CHAIN_REPORT); status=$$?; cat $(CHAIN_REPORT); exit $$status
 
 # the ECO revision: patched copy, synthesis, and the netlist edits on the base's final database
 .PHONY: eco-source eco eco-views eco-checks eco-equivalence eco-unit eco-paths
@@ -418,6 +430,8 @@ eco-views: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds
 
 eco-checks: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_SYNTH_NETLIST)
 	scripts/scan_shift.sh $(ECO_FINAL)/$(DESIGN_NAME).v $(ECO_BUILD)/scan_chains.txt
+	$(MAKE) chain-clocks CHAIN_DEF=$(ECO_FINAL)/$(DESIGN_NAME).def CHAIN_FILE=$(ECO_BUILD)/scan_chains.txt \
+	    CHAIN_NAME=$(DESIGN_NAME)_eco CHAIN_REPORT=$(ECO_BUILD)/reports/chain_clocks.rpt
 	scripts/reset_check.sh rtl $(ECO_RTL_FILES)
 	scripts/reset_check.sh netlist $(ECO_FINAL)/$(DESIGN_NAME).v
 	$(MAKE) floorplan-check CHECK_DEF=$(ECO_FINAL)/$(DESIGN_NAME).def
@@ -433,6 +447,8 @@ metal-views: $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds
 
 metal-checks: $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_SYNTH_NETLIST)
 	scripts/scan_shift.sh $(METAL_FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)
+	$(MAKE) chain-clocks CHAIN_DEF=$(METAL_FINAL)/$(DESIGN_NAME).def CHAIN_FILE=$(SCAN_CHAIN_FILE) \
+	    CHAIN_NAME=$(DESIGN_NAME)_metal CHAIN_REPORT=$(METAL_BUILD)/reports/chain_clocks.rpt
 	scripts/reset_check.sh rtl $(METAL_RTL_FILES)
 	scripts/reset_check.sh netlist $(METAL_FINAL)/$(DESIGN_NAME).v
 	$(MAKE) floorplan-check CHECK_DEF=$(METAL_FINAL)/$(DESIGN_NAME).def
@@ -450,7 +466,7 @@ layer-compare: $(FINAL)/$(DESIGN_NAME).gds $(METAL_FINAL)/$(DESIGN_NAME).gds
 	    exit $$status
 
 # slack of the clip unit's selection in both revisions and of the paths through the ECO's cells, on the layouts and
-# parasitics of the last sign-off runs
+# parasitics of the last sign-off runs, and the shift mode's hold and setup on the scan links of the ECO's registers
 SIGNOFF_OUT = build/signoff
 eco-paths:
 	for run in "$(DESIGN_NAME) slow_1p08V_125C max" "$(DESIGN_NAME)_eco slow_1p08V_125C max" \
@@ -459,6 +475,13 @@ eco-paths:
 	        PATH_REPORT=$(ECO_BUILD)/reports/paths_$$1_$$3.rpt $(OPENROAD) scripts/touched_paths.tcl \
 	        > $(ECO_BUILD)/logs/paths_$$1_$$3.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/paths_$$1_$$3.log; exit 1; }; \
 	    cat $(ECO_BUILD)/reports/paths_$$1_$$3.rpt; done
+	for run in "fast_1p32V_m40C min" "slow_1p08V_125C max"; do set -- $$run; \
+	    SIGNOFF_DIR=$(SIGNOFF_OUT)/$(DESIGN_NAME)_eco PATH_CORNER=$$1 PATH_SIDE=$$2 PATH_SDC=flow/$(DESIGN_NAME).shift.sdc \
+	        PATH_SELECTION=0 PATH_THROUGH=no_cell PATH_SCAN_REPORT=$(ECO_BUILD)/reports/eco_patch.rpt \
+	        PATH_CHAINS=$(ECO_BUILD)/scan_chains.txt PATH_REPORT=$(ECO_BUILD)/reports/scan_links_$$2.rpt \
+	        $(OPENROAD) scripts/touched_paths.tcl > $(ECO_BUILD)/logs/scan_links_$$2.log 2>&1 \
+	        || { tail -60 $(ECO_BUILD)/logs/scan_links_$$2.log; exit 1; }; \
+	    cat $(ECO_BUILD)/reports/scan_links_$$2.rpt; done
 
 # slack into the changed register and through the used spares, in the base and the metal-only revision, on the layouts
 # and parasitics of the last sign-off runs

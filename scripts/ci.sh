@@ -37,6 +37,7 @@ step front make front-bench
 step function signoff_verdict build/ci/function.log signoff/lagan_mod.toml --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}"
 step place make place
 step floorplan make floorplan-check
+step chains make scan chain-clocks CHAIN_DEF=build/lagan_mod/5_scan.def CHAIN_NAME=lagan_mod_stitched
 step early signoff_verdict build/ci/early.log signoff/lagan_mod.toml --early build/lagan_mod/4_place.def
 step equivalence make equivalence
 step eco-source make eco-source

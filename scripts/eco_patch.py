@@ -611,6 +611,24 @@ class Patch:
                 leaves.append(net)
         return root, leaves
 
+    def clock_port(self, net):
+        """the input port behind a base clock net, through clock gates, buffers and inverters (as the base's
+        scan stitcher finds it), never from a net's name"""
+        for _ in range(256):
+            if net in self.base.ports:
+                return net
+            driver = self.base.driver.get(net)
+            if not driver:
+                sys.exit(f"eco_patch: clock net {net} has no driver and is no port")
+            cell, pins = self.base.instances[driver[0]]
+            if re.match(r"sg13g2_s?lgcp_\d+$", cell):
+                net = pins["CLK"]
+            elif re.match(r"sg13g2_(buf|inv)_\d+$", cell):
+                net = pins["A"]
+            else:
+                sys.exit(f"eco_patch: clock net {net} is driven by {driver[0]} ({cell}), not a gate, buffer or inverter")
+        sys.exit(f"eco_patch: no clock port within 256 cells of {net}")
+
     def connect_clocks(self):
         for register in self.new_registers:
             data = self.cells[register]
@@ -632,17 +650,18 @@ class Patch:
             self.added_loads[leaf] += 1
             data["pins"]["CLK"] = ("base", leaf)
             data["position"] = centre
-            self.report.append(f"clock {register}: leaf {leaf} of {root}, "
-                               f"{len(self.base.loads[leaf])} loads before, {distance:.0f} um from its logic")
             data["root"] = root
+            data["clock_port"] = self.clock_port(leaf)
+            self.report.append(f"clock {register}: leaf {leaf} of {root} (port {data['clock_port']}), "
+                               f"{len(self.base.loads[leaf])} loads before, {distance:.0f} um from its logic")
 
-    # scan: each new register goes in front of the nearest chain register of its clock
+    # scan: each new register goes in front of the nearest chain register of its clock port
     def stitch(self):
         self.chain_edits = []
         taken = set()
         for register in self.new_registers:
             data = self.cells[register]
-            clock = "ring_clk" if "ring_clk" in data["root"] else "clk"
+            clock = data["clock_port"]
             best = None
             for chain in self.chains:
                 if chain[1] != clock:

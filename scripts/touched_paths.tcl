@@ -1,5 +1,5 @@
-# slack of the clip unit's selection, of named registers and of the paths through a change's cells, on sign-off's
-# layout and parasitics
+# slack of the clip unit's selection, of named registers, of the paths through a change's cells and of the scan links
+# of a change's registers, on sign-off's layout and parasitics
 
 set here $::env(SIGNOFF_DIR)
 set corner $::env(PATH_CORNER)
@@ -49,5 +49,59 @@ if {[llength $added] > 0} {
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
+# the scan links into and out of each register that a change placed in a chain: from the register before it (or
+# the scan_in port) to its SCD, and from it to the next register's SCD (or the scan_out port); a link that the
+# constraints do not time at this side, or that misses, fails the run
+set bad_links 0
+set links 0
+proc pattern {name} { string map {\[ \\[ \] \\]} $name }
+if {[info exists ::env(PATH_SCAN_REPORT)]} {
+    set chains {}
+    set handle [open $::env(PATH_CHAINS)]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        set fields [split [string trim $line] " "]
+        dict set chains [lindex $fields 0] [lmap entry [lrange $fields 3 end] { regsub {:QN?$} $entry "" }]
+    }
+    close $handle
+    set handle [open $::env(PATH_SCAN_REPORT)]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^scan (\S+): chain (\d+) } $line -> name chain]} continue
+        set members [dict get $chains $chain]
+        set index [lsearch -exact $members $name]
+        if {$index < 0} { error "scan link: $name is not in chain $chain of $::env(PATH_CHAINS)" }
+        if {$index > 0} {
+            set before [lindex $members [expr {$index - 1}]]
+            set from [get_pins [pattern $before]/CLK]
+        } else {
+            set before "scan_in\[$chain\]"
+            set from [get_ports [pattern $before]]
+        }
+        if {$index + 1 < [llength $members]} {
+            set after [lindex $members [expr {$index + 1}]]
+            set to [get_pins [pattern $after]/SCD]
+        } else {
+            set after "scan_out\[$chain\]"
+            set to [get_ports [pattern $after]]
+        }
+        foreach {label start end} [list "in " $from [get_pins [pattern $name]/SCD] "out" [get_pins [pattern $name]/CLK] $to] {
+            set path [find_timing_paths -from $start -to $end -path_delay $side]
+            incr links
+            if {[llength $path] == 0} {
+                set text "not timed"
+                incr bad_links
+            } else {
+                set slack [get_property [lindex $path 0] slack]
+                set text [format "slack %.3f ns" $slack]
+                if {$slack < 0} { incr bad_links }
+            }
+            puts $report [format "scan link %s chain %d: %s -> %s -> %s: %s" $label $chain $before $name $after $text]
+        }
+    }
+    close $handle
+    puts $report [format "SCAN LINKS %s: %d links, %d not timed or missing" [expr {$bad_links ? "FAIL" : "PASS"}] \
+        $links $bad_links]
+}
 close $report
 puts [exec cat $::env(PATH_REPORT)]
+if {$bad_links} { exit 1 }
