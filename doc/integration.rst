@@ -179,6 +179,17 @@ Test
 ----
 
 Scan uses nine muxed-D chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``.
+Every chain holds flops of one clock, so no shift path crosses between the
+clocks, whose hold the constraints do not time.
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz.
 In functional operation ``test_mode`` and ``scan_en`` must be held low. The
 SRAMs' built-in test ports are tied off inside the block.
+
+Take the clamp revision from release 1.2.2 or later. In the clamp revisions
+of releases 1.0 to 1.2.1 the clamp's ring register (``ring_clk``) stands in
+chain 1 between two ``clk`` flops, with no hold timed on either link, and
+at the fast corner ``ring_clk`` reaches its flops about 0.4 ns before
+``clk``, so chain 1 can lose a bit in shift. Release 1.2.2 moves it into
+chain 8, which then holds 597 flops, and chain 1 holds 702. The base and
+metal-only revisions of every release have chains of one clock, and their
+layouts in release 1.2.2 are those of release 1.2.1.

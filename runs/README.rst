@@ -33,6 +33,7 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``release_1_2_1`` base     sign-off           0 (+1.389)          0      +0.101    0                     0             869,969
 ``release_1_2_1`` ECO      sign-off           0 (+1.389)          0      +0.101    0 (incremental)       0             874,637
 ``release_1_2_1`` metal    sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             869,969
+``release_1_2_2`` ECO      sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             874,644
 =========================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
@@ -67,6 +68,8 @@ interleaving with the standard and ran no layout.
 parasitics, the order of their clock-to-output arcs and the output-port arrivals on them against sign-off's. It
 changed no layout. ``release_1_2_1`` is the plain ``make signoff`` of commit ca07c82, whose layouts are byte-identical
 to release 1.2's and whose ``record`` check found release 1.2's figures again.
+``release_1_2_2`` ECO is the record run of the clamp revision with its ring register in the ``ring_clk`` scan chain
+(``signoff run --record`` of commit 845d731); the base and metal-only layouts of release 1.2.2 are release 1.2.1's.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.

@@ -20,20 +20,20 @@ lagan_mod_eco,bench_cycles,3.0217e+06
 lagan_mod_eco,bench_iteration_cycles,52451
 lagan_mod_eco,bench_symbol_cycles,868006
 lagan_mod_eco,bench_transform_cycles,24675
-lagan_mod_eco,cell_area_um2,874637
+lagan_mod_eco,cell_area_um2,874644
 lagan_mod_eco,core_area_um2,4.14605e+06
 lagan_mod_eco,die_area_um2,4.1859e+06
-lagan_mod_eco,eco_instances,307
-lagan_mod_eco,excepted_endpoints,4856
+lagan_mod_eco,eco_instances,308
+lagan_mod_eco,excepted_endpoints,4848
 lagan_mod_eco,exceptions,8
-lagan_mod_eco,hold_slack_ns,0.101399
+lagan_mod_eco,hold_slack_ns,0.101527
 lagan_mod_eco,max_delays_ns,61.764
 lagan_mod_eco,period_ns,11.764
 lagan_mod_eco,power_mw,23.0776
-lagan_mod_eco,setup_slack_ns,1.38877
+lagan_mod_eco,setup_slack_ns,1.38878
 lagan_mod_eco,synth_cells,50340
 lagan_mod_eco,timed_endpoints,29786
-lagan_mod_eco,wire_length_um,2.85018e+06
+lagan_mod_eco,wire_length_um,2.85011e+06
 lagan_mod_metal,bench_cycles,3.0217e+06
 lagan_mod_metal,bench_iteration_cycles,52451
 lagan_mod_metal,bench_symbol_cycles,868006
