@@ -495,6 +495,20 @@ metal-paths:
 	        > $(METAL_BUILD)/logs/paths_$$1_$$3.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/paths_$$1_$$3.log; exit 1; }; \
 	    cat $(METAL_BUILD)/reports/paths_$$1_$$3.rpt; done
 
+# sign-off's per-instance power of the last run by class, unit and register bank; the other revisions go through
+# BUILD, whose folder name is also the run's
+.PHONY: power-breakdown eco-power-breakdown metal-power-breakdown
+power-breakdown:
+	@mkdir -p $(REPORTS)
+	scripts/power_breakdown.py $(SIGNOFF_OUT)/$(notdir $(BUILD)) > $(REPORTS)/power_breakdown.rpt; status=$$?; \
+	    cat $(REPORTS)/power_breakdown.rpt; exit $$status
+
+eco-power-breakdown:
+	$(MAKE) BUILD=$(ECO_BUILD) power-breakdown
+
+metal-power-breakdown:
+	$(MAKE) BUILD=$(METAL_BUILD) power-breakdown
+
 # the patched clip unit against the model, in both revisions
 eco-unit: eco-source
 	$(ECO_SOURCE)/tests/unit/clip_run.sh
