@@ -509,6 +509,13 @@ eco-power-breakdown:
 metal-power-breakdown:
 	$(MAKE) BUILD=$(METAL_BUILD) power-breakdown
 
+# reads, writes, repeated reads and idle enabled cycles of every SRAM macro, by symbol window, on the workload run
+.PHONY: macro-accesses
+macro-accesses:
+	@mkdir -p $(REPORTS)
+	scripts/macro_accesses.py > $(REPORTS)/macro_accesses.rpt; status=$$?; cat $(REPORTS)/macro_accesses.rpt; \
+	    exit $$status
+
 # the patched clip unit against the model, in both revisions
 eco-unit: eco-source
 	$(ECO_SOURCE)/tests/unit/clip_run.sh
