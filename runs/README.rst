@@ -71,5 +71,9 @@ to release 1.2's and whose ``record`` check found release 1.2's figures again.
 ``release_1_2_2`` ECO is the record run of the clamp revision with its ring register in the ``ring_clk`` scan chain
 (``signoff run --record`` of commit 845d731); the base and metal-only layouts of release 1.2.2 are release 1.2.1's.
 
+``runs/power_recovery.rst`` breaks the power of release 1.2.1's release run down by class, unit and register bank,
+from sign-off's own per-instance power of the three revisions, and counts the SRAM accesses of the workload run on
+the RTL (commit 6f2ac47). It changed no design and ran no layout.
+
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.
