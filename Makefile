@@ -317,6 +317,18 @@ reset-check: $(SYNTH_NETLIST)
 scan-shift: $(FINAL)/$(DESIGN_NAME).odb
 	scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v $(SCAN_CHAIN_FILE)
 
+# the port traces of every bench run against those of the baseline commit in runs/trace_runs_baseline.txt, by revision
+.PHONY: trace-runs eco-trace-runs metal-trace-runs
+TRACE_RUNS_FLAGS ?=
+trace-runs:
+	scripts/trace_runs.py $(TRACE_RUNS_FLAGS)
+
+eco-trace-runs:
+	scripts/trace_runs.py --revision eco $(TRACE_RUNS_FLAGS)
+
+metal-trace-runs:
+	scripts/trace_runs.py --revision metal $(TRACE_RUNS_FLAGS)
+
 # every scan chain of a layout holds flip-flops of one clock: chains and clocks traced through the layout's nets,
 # and the chain file that the scan shift simulation reads compared with them (CI runs it on the stitched placement)
 .PHONY: chain-clocks
