@@ -73,7 +73,7 @@ to release 1.2's and whose ``record`` check found release 1.2's figures again.
 
 ``runs/power_recovery.rst`` breaks the power of release 1.2.1's release run down by class, unit and register bank,
 from sign-off's own per-instance power of the three revisions, and counts the SRAM accesses of the workload run on
-the RTL (commit 6f2ac47). It changed no design and ran no layout.
+the RTL (commit 4223ce0). It changed no design and ran no layout.
 
 ``runs/trace_runs.rst`` compares the port traces of every bench run of the three revisions with those of release
 1.2.1's sources, cycle by cycle (``make trace-runs``, ``make eco-trace-runs``, ``make metal-trace-runs``). It ran no

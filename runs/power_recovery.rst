@@ -16,7 +16,7 @@ revisions), whose final DEFs are the release's (SHA-256 beginning
 01aeb4992c4ae8db, 6646e3d4cf0dcf85 and d42428c4aab5fd4a). They were read by
 ``make power-breakdown``, ``make eco-power-breakdown`` and ``make
 metal-power-breakdown``, with ``SIGNOFF_OUT`` set to the folder that holds
-the three runs, at commit 6f2ac47. ``scripts/power_breakdown.py`` reads the
+the three runs, at commit 4223ce0. ``scripts/power_breakdown.py`` reads the
 run's ``power/instances.tsv`` (sign-off's power of every leaf instance, run
 ``test=workload``, mode func, corner typ_1p20V_25C), the Liberty files that
 its power step named, ``activity/activity.tcl``, ``report.json`` and the
@@ -28,7 +28,7 @@ instance must be in both the DEF and the table with the same cell, and the
 instances must add up to the run's ``power_mw`` within 0.1%. They add up to
 it exactly in all three revisions. Each revision takes 7 to 9 s.
 
-The access counts come from ``make macro-accesses`` at commit 6f2ac47, which builds the
+The access counts come from ``make macro-accesses`` at commit 4223ce0, which builds the
 testbench with Verilator 5.046 on the RTL and the kit's functional SRAM
 models, binds the monitor of ``tests/harness/macro_access.sv`` to the four
 macro models and to the top, and runs ``+test=workload`` alone. The run

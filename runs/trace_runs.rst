@@ -91,7 +91,7 @@ testbench with ``+seed=2``.
 Results
 -------
 
-The working tree was commit 07ed751, whose RTL, testbench, cases and
+The working tree was commit 0ffef77, whose RTL, testbench, cases and
 ``eco/`` patches are those of ca07c82, so every trace must equal the
 baseline's. Every trace file was byte-identical to the baseline's. The
 times are wall seconds of each simulation (baseline / working tree), with
@@ -166,7 +166,7 @@ its patched testbench mutes two symbols in it.
 .. list-table::
    :header-rows: 1
 
-   * - Command (commit 07ed751)
+   * - Command (commit 0ffef77)
      - Empty build folder
      - Builds reused
    * - ``make trace-runs``
@@ -188,7 +188,7 @@ Planted failure
 
 ``--plant-delay PORT`` delays one port by one ``clk`` cycle in the working
 tree's traces before they are compared. ``make trace-runs
-TRACE_RUNS_FLAGS="--plant-delay iq_valid"`` at 07ed751 failed every run at
+TRACE_RUNS_FLAGS="--plant-delay iq_valid"`` at 0ffef77 failed every run at
 the first rising ``iq_valid``, and the script exited 1::
 
     planted fault: iq_valid delayed by one clk cycle in the working tree's traces
