@@ -296,3 +296,89 @@ design at release 1.1. All four findings were serious.
        run, in the gaps between strobes, with no new run.
      - the metal-only revision's ``bench``, with per-run times
        (``runs/bench_time.rst``)
+
+Release 1.3
+-----------
+
+The plan for the power recovery was reviewed by one reviewer who had the
+requirements, the plan and the design at release 1.2.1 with the outputs of a
+clean rebuild. Three findings were serious and four medium. R11 was fixed
+first, in release 1.2.2. Where the last column says "to be run", the release
+1.3 layout that it needs has not been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R10
+     - Leaves sized from slew and load alone would take eight sinks (760 of
+       975 leaves carry seven in 1.2.1, and clock slew is 55.5 ps of 150),
+       so the clamp ECO, which hangs its flops on the eighth place of a
+       frozen tree, would find no leaf. A gate cloned by region would also
+       hide the clip lanes' leaves from the ECO's search.
+     - serious
+     - Every leaf of every tree keeps at most seven sinks; the ECO's leaf
+       search treats the clones of one gate as one root.
+     - leaf sink counts in the clock report; the clamp ECO's placement
+       record on the 1.3 base (to be run)
+   * - R11
+     - The clamp ECO chose a new flop's chain by the name of its clock root
+       net, so the ring register behind an inferred gate on ``ring_clk``
+       went into chain 1 on ``clk``, with no hold timed across the clocks in
+       shift and ``ring_clk`` about 0.4 ns early at the fast corner.
+     - serious
+     - The ECO finds the clock port through gates, buffers and inverters;
+       every chain of every revision is checked for one clock; release
+       1.2.2 ships the fix.
+     - ``make chain-clocks`` on every revision in ``make signoff`` and on
+       the stitched placement in CI, seen failing on the clamp revisions of
+       1.0 to 1.2.1; shift-mode hold of the new links in ``make eco-paths``
+       (``runs/release_1_2_2.rst``)
+   * - R12
+     - The trace comparison replays the workload alone, so a missing enable
+       term that moves ``cell_ready``, ``iq_valid`` or ``ring_out`` by a
+       cycle after a reset, a refused update, a mode change, an abnormal
+       strobe or backpressure would pass.
+     - serious
+     - The port traces of every bench run of each revision are compared
+       cycle by cycle with those of release 1.2.1's sources.
+     - ``make trace-runs``, ``make eco-trace-runs``, ``make
+       metal-trace-runs``, seen failing on a one-cycle delay of
+       ``iq_valid`` (``runs/trace_runs.rst``)
+   * - R13
+     - The clamp revision drew 0.06 mW more than the base in 1.2.1, and its
+       frozen tree and placement cannot win that back, so a base at 19.45
+       mW leaves it above 19.5.
+     - medium
+     - The base aims at 19.4 mW; the clamp and metal-only revisions are
+       measured on the base's first routed database.
+     - sign-off ``power`` of the three revisions in the release run (to be
+       run)
+   * - R14
+     - The clamp revision's bench took 34.7 to 40.3 s of CPU, and repeated
+       runs vary by more than 10 s, so the cost of an RTL gate cannot be
+       read from CPU seconds.
+     - medium
+     - Each RTL gate's cost is measured as instructions per simulated cycle
+       on a fixed run, against the clamp revision's bench.
+     - bench time record with instruction counts (to be run)
+   * - R15
+     - Refilling freed rows with full spare clusters would add about 114
+       flops on the ungated clock, about 0.5 mW.
+     - medium
+     - Clusters added only to hold the utilization band carry no flops; the
+       pool's power counts against the goal.
+     - spare pool record; sign-off ``power`` (to be run)
+   * - R16
+     - The power target stands outside the lock.
+     - medium
+     - Not adopted: sign-off compares every checkout with the lock as it is
+       now, so a locked power goal would fail the sign-off of releases 1.0
+       to 1.2.x built from their commits. The goal ``power_mw`` max 19.5
+       goes into the common configuration of the three revisions.
+     - the goal in the three revisions' sign-off reports (to be run)
