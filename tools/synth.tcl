@@ -24,6 +24,11 @@ set_reset_inputs $::env(RESET_PORTS)
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+# the test bypass of the reset synchronizers puts rst_n and test_mode before every clear of the core, and no
+# enable read behind a clear that an exception or a second clock leaves untimed becomes a clock gate, so synthesis
+# drops the delay limit on rst_n and the ring_clk budget of test_mode (both keep their clk input delays)
+unset_path_exceptions -from [get_ports rst_n]
+unset_input_delay -clock ring_clk [get_ports test_mode]
 synthesize -stages $out/stages
 report_results
 write_netlist $out/$::env(DESIGN_NAME).v
