@@ -59,7 +59,7 @@ export PIN_FILE ?= $(wildcard flow/$(DESIGN_NAME).pins.tcl)
 OPENROAD = openroad -no_init -no_splash -exit
 GDS_MERGE = klayout -zz -r
 
-.PHONY: ci all synth synth-counts outline floorplan pdn place spares scan cts groute route hold final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
+.PHONY: ci all synth synth-counts clock-banks outline floorplan pdn place spares scan cts groute route hold final views clock-report region-usage signoff picture early equivalence floorplan-check clean FORCE
 all: place
 
 # landing checks, as CI runs them
@@ -109,6 +109,10 @@ synth-counts: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth_counts && mkdir -p $(BUILD)/synth_counts
 	SYNTH_DIR=$(BUILD)/synth_counts SYNTH_KEEP_MODULES="$(UNIT_MODULES)" $(SYNTHESIZE) > $(LOGS)/synth_counts.log 2>&1 || { tail -40 $(LOGS)/synth_counts.log; exit 1; }
 	grep -E '^=== |cells$$' $(BUILD)/synth_counts/cell_usage.rpt
+
+# register banks of the synthesized netlist by what clocks them: the port, a gate of the RTL or one of synthesis
+clock-banks: $(SYNTH_NETLIST)
+	scripts/clock_banks.py $(SYNTH_NETLIST) $(CLOCK_GATE_CELL)
 
 # outline from the synthesized area
 $(STAMPS)/outline: $(SYNTH_NETLIST) FORCE
