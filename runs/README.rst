@@ -34,6 +34,8 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``release_1_2_1`` ECO      sign-off           0 (+1.389)          0      +0.101    0 (incremental)       0             874,637
 ``release_1_2_1`` metal    sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             869,969
 ``release_1_2_2`` ECO      sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             874,644
+
+``clock_gating``           sign-off           0 (+1.443)          0      +0.103    5 tracks, then 0      0             838,434
 =========================  =================  ==================  =====  ========  ====================  ============  =======
 
 ``first_synthesis`` was made at ``TWIDDLE_WIDTH`` = 16 on ideal clocks, and its area is the netlist's after the
@@ -78,6 +80,10 @@ the RTL (commit 4223ce0). It changed no design and ran no layout.
 ``runs/trace_runs.rst`` compares the port traces of every bench run of the three revisions with those of release
 1.2.1's sources, cycle by cycle (``make trace-runs``, ``make eco-trace-runs``, ``make metal-trace-runs``). It ran no
 layout.
+
+``clock_gating`` is commit 7ea0185, whose synthesis gates the enables behind the core's reset synchronizer,
+through a whole sign-off that failed ``record`` alone (power 16.8 mW against 23.0 mW). Its overflow is the
+global route's, which detailed routing cleared.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.
