@@ -81,7 +81,7 @@ the RTL (commit 4223ce0). It changed no design and ran no layout.
 1.2.1's sources, cycle by cycle (``make trace-runs``, ``make eco-trace-runs``, ``make metal-trace-runs``). It ran no
 layout.
 
-``clock_gating`` is commit 7ea0185, whose synthesis gates the enables behind the core's reset synchronizer,
+``clock_gating`` is commit 1f80622, whose synthesis gates the enables behind the core's reset synchronizer,
 through a whole sign-off that failed ``record`` alone (power 16.8 mW against 23.0 mW). Its overflow is the
 global route's, which detailed routing cleared.
 

@@ -68,13 +68,13 @@ Fix
 
 The constraints stay as they are, since the layout and sign-off read them and each of the two lines has its
 reason there. The synthesis script takes the delay limit off ``rst_n`` and the ``ring_clk`` budget off
-``test_mode`` after reading them (commit 7ea0185), and both keep their ``clk`` input delays. Synthesis then
+``test_mode`` after reading them (commit 1f80622), and both keep their ``clk`` input delays. Synthesis then
 bounds ``rst_n`` to the clears by the recovery check within one core cycle, and ``test_mode`` into ``ring_clk``
 registers by the one-cycle limit on the crossing, which is no looser than before. The RTL is unchanged. The
 equivalence job of ``make equivalence``, run on the synthesized netlist, proved it equal to the RTL (EQUIVALENT,
 16 s).
 
-Before is commit 845d731 and after is 7ea0185, from ``make synth`` and ``make clock-banks`` (commit a4423b5):
+Before is commit 845d731 and after is 1f80622, from ``make synth`` and ``make clock-banks`` (commit 47d1642):
 
 =====================================  ==============  ==============
 Figure                                 Before          After
@@ -113,15 +113,15 @@ Layout and sign-off
 -------------------
 
 ``make final THREADS=4`` took each netlist through the flow in under two minutes, the one of 845d731 in a clean
-export of that commit, and the scan step opened all 922 added gates by ``scan_en``. The global route of 7ea0185
+export of that commit, and the scan step opened all 922 added gates by ``scan_en``. The global route of 1f80622
 ended with 5 tracks of overflow (1 on 845d731), and detailed routing finished with no violation on both. Sign-off
 ran on each layout with ``--only power,slack,clocks,electrical`` and ``--only placement,size``, and every check
-that ran passed on both. A whole ``signoff run signoff/lagan_mod.toml -j 4`` of 7ea0185's layout then passed 29
+that ran passed on both. A whole ``signoff run signoff/lagan_mod.toml -j 4`` of 1f80622's layout then passed 29
 checks in 65 minutes and failed ``record`` alone, on the five figures that the change moves (power, cells, area,
 wire length and timed endpoints against ``runs/signoff.csv``).
 
 =================================  ==========  ==========
-Figure                             845d731     7ea0185
+Figure                             845d731     1f80622
 =================================  ==========  ==========
 power, sustained workload          23.016 mW   16.826 mW
 of which registers                 10.846 mW   4.965 mW
