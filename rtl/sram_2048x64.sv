@@ -29,9 +29,18 @@ module sram_2048x64 (
     .A_BIST_BM   ('0)
   );
 
-  // read data is registered at the macro pins
+  // read data is registered at the macro pins in the cycle after a read, since the macro holds its output until the
+  // next read
+  logic reading;
+
   always_ff @(posedge clk) begin
-    read_data <= macro_data;
+    reading <= enable & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      read_data <= macro_data;
+    end
   end
 
 endmodule
