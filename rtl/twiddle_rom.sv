@@ -96,9 +96,32 @@ module twiddle_rom #(
     negate[3:2] <= negate[2:1];
   end
 
+  // a read at the address of the last read is left out, since the macro still holds that word
+  logic       table_read;
+  logic       last_valid;
+  logic [8:0] last_address;
+
+  assign table_read = read_request & ~(last_valid & (read_address == last_address));
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else if (fill_write) begin
+      last_valid <= 1'b0;
+    end else if (read_request) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (read_request) begin
+      last_address <= read_address;
+    end
+  end
+
   sram_512x64 u_ram (
     .clk        (table_clk),
-    .enable     (fill_write || read_request),
+    .enable     (fill_write || table_read),
     .write      (fill_write),
     .address    (fill_write ? fill_index : read_address),
     .write_data ({32'(signed'(fill_cos)), 32'(signed'(fill_sin))}),
