@@ -64,6 +64,9 @@ export SPARE_RING_FLOPS = 2
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_CLOCK = clk
 export SPARE_RING_CLOCK = ring_clk
+# clock gating took the placed design from 52.96% to 50.75%, so gate clusters without flops (about 118 um2 each)
+# bring it back to about 52%
+export SPARE_GATE_CLUSTERS = 155
 export SPARE_CLUSTER_WIDTH = 40
 export SPARE_CHANNEL_MARGIN = 15
 
