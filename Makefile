@@ -257,7 +257,9 @@ early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
 
 # every stage from the sources, then the sign-off of the three revisions, each in both modes, two at a time, and
-# then the project's own checks on each and the front unit bench; the command's verdicts are kept for the exit status
+# then the project's own checks on each, the front unit bench, the port traces of every bench run of each revision,
+# the SRAM access counts, the power breakdowns and the three final proofs; the command's verdicts are kept for the
+# exit status
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES) \
          eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views \
@@ -265,6 +267,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gd
 	scripts/signoff_revisions.sh $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
 	$(MAKE) scan-shift chain-clocks reset-check floorplan-check clock-report trace-compare spare-map views-check views-arrivals CLOCK_REPORT_STAGE=8_hold
 	$(MAKE) eco-checks eco-paths metal-checks metal-paths front-bench
+	$(MAKE) trace-runs eco-trace-runs metal-trace-runs macro-accesses
+	$(MAKE) power-breakdown eco-power-breakdown metal-power-breakdown
 	$(MAKE) final-equivalence eco-equivalence metal-equivalence
 	exit $$(cat build/signoff_status)
 
