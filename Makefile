@@ -536,6 +536,14 @@ macro-accesses:
 	scripts/macro_accesses.py > $(REPORTS)/macro_accesses.rpt; status=$$?; cat $(REPORTS)/macro_accesses.rpt; \
 	    exit $$status
 
+# instructions per simulated clk cycle of one bench run of the clamp revision, counted by callgrind at release
+# 1.2.2 and at the power release's two RTL changes
+.PHONY: bench-instructions
+BENCH_COMMITS ?= b012979 a897a08 9b2752b
+BENCH_INSTRUCTIONS_FLAGS ?=
+bench-instructions:
+	scripts/bench_instructions.py $(BENCH_INSTRUCTIONS_FLAGS) $(BENCH_COMMITS)
+
 # the patched clip unit against the model, in both revisions
 eco-unit: eco-source
 	$(ECO_SOURCE)/tests/unit/clip_run.sh
