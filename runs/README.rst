@@ -85,5 +85,9 @@ layout.
 through a whole sign-off that failed ``record`` alone (power 16.8 mW against 23.0 mW). Its overflow is the
 global route's, which detailed routing cleared.
 
+The run record Bench instructions per cycle counts the instructions per simulated ``clk`` cycle of the bench's framing
+run under callgrind at release 1.2.2 (b012979) and at the power release's two RTL changes, a897a08 and 9b2752b, in
+the clamp and base revisions (``make bench-instructions``). Together the changes add 1.4% per cycle. It ran no layout.
+
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.
