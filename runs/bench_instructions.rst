@@ -90,7 +90,7 @@ Results
 -------
 
 ``make bench-instructions BENCH_INSTRUCTIONS_FLAGS=--cpu`` and the same with
-``--revision base --cpu``, at commit d77b3d0, counted ``+test=framing``:
+``--revision base --cpu``, at commit 12579e9, counted ``+test=framing``:
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ target was added.
 
 The workload run, 21 times as long and the run behind the bench's figures,
 shows the same rise (``scripts/bench_instructions.py --run +test=workload --repeat 1
-b012979 a897a08 9b2752b`` at d77b3d0, 236 s)::
+b012979 a897a08 9b2752b`` at 12579e9, 236 s)::
 
     commit           instructions  clk cycles  per cycle    against previous       against first
     b0129790f00d   26,390,620,552   3,021,703    8,733.7
