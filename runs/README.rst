@@ -71,7 +71,9 @@ parasitics, the order of their clock-to-output arcs and the output-port arrivals
 changed no layout. ``release_1_2_1`` is the plain ``make signoff`` of commit ca07c82, whose layouts are byte-identical
 to release 1.2's and whose ``record`` check found release 1.2's figures again.
 ``release_1_2_2`` ECO is the record run of the clamp revision with its ring register in the ``ring_clk`` scan chain
-(``signoff run --record`` of commit 845d731); the base and metal-only layouts of release 1.2.2 are release 1.2.1's.
+(``signoff run --record`` of commit 845d731); the base and metal-only layouts of release 1.2.2 are release 1.2.1's. A
+plain ``make signoff`` of b012979, which holds that record, passed on all three revisions with ``record`` compared, and
+``signoff run --release`` then passed on each (``runs/release_1_2_2.rst``).
 
 ``runs/power_recovery.rst`` breaks the power of release 1.2.1's release run down by class, unit and register bank,
 from sign-off's own per-instance power of the three revisions, and counts the SRAM accesses of the workload run on

@@ -129,3 +129,63 @@ power, sustained workload      23.078 mW    23.078 mW
 
 The one instance more is a ``sg13g2_buf_1`` of the load repair on the
 changed scan nets.
+
+Plain sign-off of the release commit
+------------------------------------
+
+A plain ``make signoff``, as the README gives it, ran in a fresh clone of
+b012979 beside the project's folder, with an empty build folder and
+``THREADS`` = 8. In 73 minutes it built the three revisions and their views,
+signed the three off (two at a time, each started after the previous one's
+bench), ran the project's own checks on each, the front unit benches and
+the three final equivalence proofs, and exited 0. Other jobs shared the
+machine for most of the run. It is the first whole ``make signoff`` with the
+one-clock chain check, the scan link report and the three proofs at its
+end.
+
+::
+
+    PASS  bench        11 of 11 items passed, 27 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  bench        12 of 12 items passed, 40 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  bench        11 of 11 items passed, 44 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+    CHAIN CLOCKS PASS lagan_mod: 9 chains, 6153 flip-flops, 0 faults
+    CHAIN CLOCKS PASS lagan_mod_eco: 9 chains, 6176 flip-flops, 0 faults
+    CHAIN CLOCKS PASS lagan_mod_metal: 9 chains, 6153 flip-flops, 0 faults
+    SCAN LINKS PASS: 46 links, 0 not timed or missing
+
+The final DEFs' SHA-256 begin 01aeb4992c4ae8db (base) and d42428c4aab5fd4a
+(metal-only), as in releases 1.2 and 1.2.1, and 999e25feacd581e4 (clamp), as
+in the record run. The benches took 17.8, 19.4 and 26.3 s of CPU
+(``rtl_simulation_s``). Every other own check passed on each revision as in
+release 1.2.1: scan shift, four-state reset of RTL and netlist, floorplan
+(52.96% with the spares), clock report, trace comparison, spare map, ECO
+FROZEN, COMPARE LAYERS, VIEWS, and ``front: 10 passed, 0 failed``. The
+equivalence checker proved all three final netlists EQUIVALENT to their RTL
+with the SRAMs compared at their pins.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each revision on the same build, each
+with its own output folder, two at a time and no two benches together
+(``SIGNOFF_OUT_ROOT`` with ``scripts/signoff_revisions.sh --release``), in
+37 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The benches took 24.6, 21.1 and 21.2 s of CPU. Other jobs shared the
+machine during both runs.
