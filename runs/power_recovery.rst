@@ -255,3 +255,96 @@ Not checked, or known weak:
   across lanes (``u_lane0``, ``u_lane1``) stays two banks.
 - The enabled fraction of a ``ring_clk`` bank is taken over ``ring_clk``'s
   own rate, not ``clk``'s.
+
+After the recovery
+------------------
+
+Three changes took the power down, each from a cause that the breakdown
+above shows. The figures are sign-off's ``power_mw`` of trial layouts,
+made with ``signoff run --only power`` on each revision's final layout.
+
+=================================================  =========  ===========================
+Layout                                             Base mW    Change
+=================================================  =========  ===========================
+release 1.2.1 and 1.2.2                            23.016
+read data loaded after reads, twiddle re-reads     21.932     -1.08 (macros -0.99)
+cut (a897a08, 9b2752b on the old synthesis)
+clock gates inferred behind the reset synchronizer 16.826     -6.19 (flops -5.88)
+(1f80622 alone, ``runs/clock_gating.rst``)
+both, with the gate-only spare clusters (24b1879)  15.333     -7.68
+=================================================  =========  ===========================
+
+- Synthesis took no enable behind the core's reset synchronizer as a clock
+  gate, because the test bypass puts ``rst_n`` (under a delay limit) and
+  ``test_mode`` (budgeted on both clocks) before every clear. With both
+  lifted in the synthesis script alone, 1,009 gates cover 4,808 register
+  bits (118 gates and 588 bits before), the configuration, sequencer and
+  status registers among them, and most banks behind the seven RTL gates
+  get a second gate.
+- Each SRAM wrapper now loads its read data register only in the cycle
+  after a read (the macro holds its output until the next read), so
+  synthesis gates those 408 bits too.
+- The twiddle table skips a read at the address of its last read. On the
+  workload it is enabled in 827,658 cycles instead of 1,768,923, with no
+  repeated read left (``make macro-accesses`` at 24b1879), and its power
+  fell from 1.283 to 0.286 mW. No other macro had an access that no output
+  uses: the FFT banks, buffers and store read or write in every enabled
+  cycle.
+
+The three revisions of 24b1879 were measured on the base's first routed
+layout, before any sign-off of it: 15.333 mW (base), 15.342 mW (clamp) and
+15.334 mW (metal-only), all below the goal of 19.5 mW and the aim of 19.4
+mW for the base.
+
+Base by class, before (release 1.2.1) and after (24b1879), in mW:
+
+================================  ==============  ==============
+Class                             Before          After
+================================  ==============  ==============
+flip-flops                        10.846 (6,153)  4.473 (6,172)
+SRAM macros                       5.691           4.697
+clock tree buffers and inverters  4.238 (1,329)   3.307 (2,833)
+clock gates                       0.040 (125)     0.681 (1,016)
+other logic                       2.122           2.137
+hold and delay cells              0.078           0.038
+total                             23.016          15.333
+================================  ==============  ==============
+
+The tree has more than twice the buffers, most of them small inverters
+behind the new gates, and draws 0.93 mW less, since the buffers behind a
+gate stop with it. Every leaf of both trees keeps at most seven sinks
+(``make clock-report`` at 24b1879: 1,370 leaves with 1 to 7 loads, 827 of
+them with five), so the clamp ECO finds a free place on the leaves of its
+registers' gates. No clock gate was cloned. The ungated ``clk`` registers
+fell from 748 bits (2.70 mW) to 81 bits (0.29 mW).
+
+=====================  ===========  ===========
+Unit, flop mW          Before       After
+=====================  ===========  ===========
+``u_fft_engine``       3.445        3.140
+``u_clip_unit``        3.023        0.482
+``u_config_sync``      1.863        0.120
+``u_tone_mask``        0.909        0.067
+``u_papr_sequencer``   0.825        0.329
+``u_output_stage``     0.286        0.014
+``u_symbol_store``     0.149        0.006
+=====================  ===========  ===========
+
+Utilization and spares: the gating removed the enable multiplexers, and the
+placed design fell from 52.96% to 50.75% of the rows. 155 spare clusters of
+gates alone (about 129 um2 each) bring it to 52.11% (``make
+floorplan-check``); the 167 clusters hold 2,199 cells and draw 0.091 mW,
+most of it the 26 spare flops of the 12 full clusters (3.73 uW each on the
+ungated clock).
+
+Function: the port traces of every bench run of the three revisions equal
+release 1.2.1's cycle by cycle (``make trace-runs``, ``make
+eco-trace-runs``, ``make metal-trace-runs`` at 24b1879, 22 runs), and the
+cycle figures stay at 52,451, 24,675 and 868,006. The two RTL changes cost
+the bench 1.4% more instructions per simulated cycle
+(``runs/bench_instructions.rst``); no ``clock_gate`` instance was added to
+the RTL.
+
+Not yet done at 24b1879: the release run of the three revisions with the
+goal ``power_mw`` max 19.5 in force, and a plain ``make signoff`` of the
+commit that holds its record.
