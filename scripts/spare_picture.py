@@ -9,7 +9,7 @@ from collections import defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
-SPARE_NAME = re.compile(r"spare_(pins|c\d+_\d+)_(\w+)_(\d+)")
+SPARE_NAME = re.compile(r"spare_(pins|[cg]\d+_\d+)_(\w+)_(\d+)")
 PLACEMENT = re.compile(r"-\s+(\S+)\s+(\S+)\s.*\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 ROTATED = {"E", "W", "FE", "FW"}
 # prBoundary, drawn to the LEF size in every standard cell
@@ -166,6 +166,13 @@ def main():
             top.shapes(spare_layer).insert(box)
         frame = bounds.enlarged(gap, gap)
         top.shapes(frame_layer).insert(frame)
+        print(f"  {cluster:5s} {len(boxes):3d} cells  x {bounds.left * layout.dbu:8.2f} .. "
+              f"{bounds.right * layout.dbu:8.2f}  y {bounds.bottom * layout.dbu:7.2f} .. "
+              f"{bounds.top * layout.dbu:7.2f} um")
+
+        # gate-only clusters are framed without a label, since 155 labels would cover the strip
+        if cluster.startswith("g"):
+            continue
 
         # label above the frame, or below it at the top edge
         text = generator.text(cluster, layout.dbu, 1.0)
@@ -179,9 +186,6 @@ def main():
         text.move(x, y)
         top.shapes(label_layer).insert(text)
         top.shapes(halo_layer).insert(text.sized(round(2 * pixel)))
-        print(f"  {cluster:5s} {len(boxes):3d} cells  x {bounds.left * layout.dbu:8.2f} .. "
-              f"{bounds.right * layout.dbu:8.2f}  y {bounds.bottom * layout.dbu:7.2f} .. "
-              f"{bounds.top * layout.dbu:7.2f} um")
     top.shapes(die_layer).insert(die_box)
 
     view = lay.LayoutView()
