@@ -119,6 +119,8 @@ def report(counts, cycles, plusargs):
 def main():
     parser = argparse.ArgumentParser(description="SRAM accesses per macro and symbol on the workload run")
     parser.add_argument("--work", default="build/macro_access")
+    parser.add_argument("--no-repeats", nargs="*", default=["u_twiddle_rom.u_ram.u_macro"],
+                        help="macros that must never read again at the address of their last read")
     parser.add_argument("plusargs", nargs="*", default=["+test=workload"])
     args = parser.parse_args()
     os.chdir(Path(__file__).resolve().parent.parent)
@@ -131,6 +133,21 @@ def main():
     counts, cycles = parse(lines)
     sys.stdout.write(report(counts, cycles, args.plusargs))
     print(f"\nbuild {built - start:.0f} s, run {time.time() - built:.0f} s")
+
+    # the twiddle table skips a read at the address of its last read, which no port shows
+    faults = 0
+    for instance in args.no_repeats:
+        if instance not in counts:
+            print(f"ACCESS FAIL: no counts for {instance}")
+            faults += 1
+            continue
+        repeats = sum(values[4] for values in counts[instance].values())
+        if repeats:
+            print(f"ACCESS FAIL: {instance} read {repeats:,} times at the address of its last read")
+            faults += 1
+    if faults:
+        sys.exit(1)
+    print(f"ACCESS PASS: no repeated read on {', '.join(args.no_repeats)}")
 
 
 if __name__ == "__main__":
