@@ -99,3 +99,23 @@ counted as a zero symbol, the guard of a muted symbol forced to 0). The
 ``reset`` run failed on each (``symbol 1 (1 A) sample 0: expected 00000000,
 seen 062a0875``; ``zero symbols 2, expected 0``; a cut-symbol count
 mismatch), and the other ten items passed.
+
+Release 1.3
+-----------
+
+The power release's RTL changes moved the draw. In the plain sign-off of
+45f941e the base kept the same five survivors as before under new numbers
+(9, 20, 22, 99, 105) and gained one in the new twiddle read enable:
+
+- number 13: ``'last_valid & (read_address == last_address)' stuck at 0``
+  in ``table_read`` (``rtl/twiddle_rom.sv``). The table is then read at
+  every request, also at the address of the last read, and returns the word
+  that its output already holds, so no port differs in any cycle and the
+  bench cannot see it. ``make macro-accesses``, which ``make signoff``
+  runs, now fails on any repeated read of the twiddle macro; on a scratch
+  copy with this mutant it printed ``ACCESS FAIL: u_twiddle_rom.u_ram.u_macro
+  read 941,265 times at the address of its last read`` and exited 1.
+
+That gives 26 of 30 caught overall and 18 of 20 in control logic, within
+the bars. The clamp revision's draw left the same six (8, 13, 20, 22, 99,
+105).
