@@ -55,6 +55,11 @@ lists every spare with its master, clock, place and cluster, so a fix can be
 planned without the database. Spare flops are on the ungated clock trees and
 in the scan chains.
 
+From release 1.3 the pool also holds 155 clusters of the same gates without
+flops (2,015 cells more, 2,199 in all), which keep utilization in its band
+after clock gating removed the enable multiplexers. They stand along the
+channels of columns 1 to 5 in proportion to the logic placed there.
+
 The metal-only revision keeps every cell of the base in its place, fill
 included. Its GDS differs from the base's in Metal2, Metal3, Metal4 and
 Metal5 and in Via1, Via2, Via3 and Via4 alone (``make layer-compare``), so
@@ -150,7 +155,8 @@ net), with TopVia2 arrays at every crossing with a strap of its own net.
 The static IR drop limit of 3% per rail is the block's own share. It is
 checked with the crossings above as ideal sources, so the chip's TopMetal2
 grid and the package must keep their drop within the chip's remaining budget.
-On the sustained workload the block draws about 23 mW at the typical corner.
+On the sustained workload the block draws about 15.3 mW at the typical
+corner from release 1.3 on, and about 23 mW in releases 1.0 to 1.2.2.
 
 Clocks and resets
 -----------------
@@ -181,6 +187,8 @@ Test
 Scan uses nine muxed-D chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``.
 Every chain holds flops of one clock, so no shift path crosses between the
 clocks, whose hold the constraints do not time.
+The clock gates that synthesis infers (1,009 from release 1.3 on) take
+``scan_en`` on their test enable, so every gated register shifts.
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz.
 In functional operation ``test_mode`` and ``scan_en`` must be held low. The
 SRAMs' built-in test ports are tied off inside the block.
