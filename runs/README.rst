@@ -34,6 +34,9 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``release_1_2_1`` ECO      sign-off           0 (+1.389)          0      +0.101    0 (incremental)       0             874,637
 ``release_1_2_1`` metal    sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             869,969
 ``release_1_2_2`` ECO      sign-off           0 (+1.389)          0      +0.102    0 (incremental)       0             874,644
+``release_1_3`` base       sign-off           0 (+1.528)          0      +0.102    2 tracks (global)     0             864,260
+``release_1_3`` ECO        sign-off           0 (+1.529)          0      +0.101    0 (incremental)       0             868,205
+``release_1_3`` metal      sign-off           0 (+1.528)          0      +0.102    0 (incremental)       0             864,260
 
 ``clock_gating``           sign-off           0 (+1.443)          0      +0.103    5 tracks, then 0      0             838,434
 =========================  =================  ==================  =====  ========  ====================  ============  =======
@@ -74,6 +77,10 @@ to release 1.2's and whose ``record`` check found release 1.2's figures again.
 (``signoff run --record`` of commit 845d731); the base and metal-only layouts of release 1.2.2 are release 1.2.1's. A
 plain ``make signoff`` of b012979, which holds that record, passed on all three revisions with ``record`` compared, and
 ``signoff run --release`` then passed on each (``runs/release_1_2_2.rst``).
+
+``release_1_3`` is the power release: its record runs on the layouts of 5b865e6 (``signoff run --record --only``
+with every check that gives a recorded figure), the plain ``make signoff`` of 45f941e and ``signoff run --release``
+of each revision on that build (``runs/release_1_3.rst``).
 
 ``runs/power_recovery.rst`` breaks the power of release 1.2.1's release run down by class, unit and register bank,
 from sign-off's own per-instance power of the three revisions, and counts the SRAM accesses of the workload run on
