@@ -303,8 +303,7 @@ Release 1.3
 The plan for the power recovery was reviewed by one reviewer who had the
 requirements, the plan and the design at release 1.2.1 with the outputs of a
 clean rebuild. Three findings were serious and four medium. R11 was fixed
-first, in release 1.2.2. Where the last column says "to be run", the release
-1.3 layout that it needs has not been built yet.
+first, in release 1.2.2, and the rest in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +323,9 @@ first, in release 1.2.2. Where the last column says "to be run", the release
      - serious
      - Every leaf of every tree keeps at most seven sinks; the ECO's leaf
        search treats the clones of one gate as one root.
-     - leaf sink counts in the clock report; the clamp ECO's placement
-       record on the 1.3 base (to be run)
+     - leaf sink counts in the clock report (1 to 7 on every leaf of 1.3);
+       the clamp ECO's 23 flops placed on the 1.3 base, 220 instances; no
+       gate was cloned (``runs/power_recovery.rst``)
    * - R11
      - The clamp ECO chose a new flop's chain by the name of its clock root
        net, so the ring register behind an inferred gate on ``ring_clk``
@@ -357,8 +357,9 @@ first, in release 1.2.2. Where the last column says "to be run", the release
      - medium
      - The base aims at 19.4 mW; the clamp and metal-only revisions are
        measured on the base's first routed database.
-     - sign-off ``power`` of the three revisions in the release run (to be
-       run)
+     - the three revisions measured on the base's first routed layout
+       (15.333, 15.342, 15.334 mW) and in the release runs
+       (``runs/release_1_3.rst``)
    * - R14
      - The clamp revision's bench took 34.7 to 40.3 s of CPU, and repeated
        runs vary by more than 10 s, so the cost of an RTL gate cannot be
@@ -366,14 +367,17 @@ first, in release 1.2.2. Where the last column says "to be run", the release
      - medium
      - Each RTL gate's cost is measured as instructions per simulated cycle
        on a fixed run, against the clamp revision's bench.
-     - bench time record with instruction counts (to be run)
+     - ``make bench-instructions``: +1.4% instructions per simulated cycle
+       for the two RTL changes (``runs/bench_instructions.rst``); no RTL
+       gate was added
    * - R15
      - Refilling freed rows with full spare clusters would add about 114
        flops on the ungated clock, about 0.5 mW.
      - medium
      - Clusters added only to hold the utilization band carry no flops; the
        pool's power counts against the goal.
-     - spare pool record; sign-off ``power`` (to be run)
+     - 155 gate-only clusters, 52.11% placed; the whole pool draws
+       0.091 mW (``runs/power_recovery.rst``)
    * - R16
      - The power target stands outside the lock.
      - medium
@@ -381,4 +385,4 @@ first, in release 1.2.2. Where the last column says "to be run", the release
        now, so a locked power goal would fail the sign-off of releases 1.0
        to 1.2.x built from their commits. The goal ``power_mw`` max 19.5
        goes into the common configuration of the three revisions.
-     - the goal in the three revisions' sign-off reports (to be run)
+     - ``goals`` in the three revisions' release runs of 1.3
