@@ -1115,6 +1115,177 @@ follows), the latest inverse transform, and the time from the strobe to the
 end of the copy pass of the latest finished symbol. The sustained workload
 reads these figures back through the ring.
 
+Cycle counts at 98.304 MHz
+--------------------------
+
+The 98.304 MHz speed grade (configuration ``lagan_mod_98m``, signed off at
+10.172 ns) runs the RTL of the 85 MHz block unchanged. Every constant of the
+RTL therefore keeps its value in ``clk`` cycles and lasts 13.5% less time.
+At 98.304 MHz a mode D symbol (16 2/3 ms) lasts 1,638,400 cycles, against
+the 1,416,667 that the RTL takes for it.
+
+Times below are at 85 MHz (11.7647 ns) and at 98.304 MHz (10.1725 ns). At
+the sign-off periods of 11.764 and 10.172 ns they are about 0.005% shorter.
+
+Symbol periods and deadlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nominal symbol periods are the modes' symbol durations at 85 MHz,
+rounded to whole cycles. The sequencer uses them for one thing alone, the
+deadline of each symbol: the nominal period less 56,200 cycles, the budgets
+of one iteration (54,000) and of the final copy pass (2,200). An iteration
+starts only if the inverse transform before it ends no later than the
+deadline, counted in cycles from the strobe (Symbol schedule). The strobes
+alone start and end symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Modes
+     - Cycles
+     - At 85 MHz
+     - At 98.304 MHz
+   * - nominal symbol period
+     - A, B
+     - 2,266,667
+     - 26.67 ms
+     - 23.06 ms
+   * - nominal symbol period
+     - C
+     - 1,700,000
+     - 20.00 ms
+     - 17.29 ms
+   * - nominal symbol period
+     - D
+     - 1,416,667
+     - 16.67 ms
+     - 14.41 ms
+   * - deadline, latest end of the inverse transform before an iteration
+     - A, B
+     - 2,210,467
+     - 26.01 ms
+     - 22.49 ms
+   * - deadline
+     - C
+     - 1,643,800
+     - 19.34 ms
+     - 16.72 ms
+   * - deadline
+     - D
+     - 1,360,467
+     - 16.01 ms
+     - 13.84 ms
+
+At 98.304 MHz every deadline falls earlier in the symbol than the symbol
+needs. A deadline taken from the symbol's own length in cycles would leave
+more time for iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Symbol at 98.304 MHz
+     - Deadline in the RTL
+     - Deadline from the symbol's length
+     - Iteration time given up
+   * - A, B
+     - 2,621,440 cycles, 26.67 ms
+     - 22.49 ms
+     - 2,565,240 cycles, 26.09 ms
+     - 354,773 cycles, 3.61 ms
+   * - C
+     - 1,966,080 cycles, 20.00 ms
+     - 16.72 ms
+     - 1,909,880 cycles, 19.43 ms
+     - 266,080 cycles, 2.71 ms
+   * - D
+     - 1,638,400 cycles, 16.67 ms
+     - 13.84 ms
+     - 1,582,200 cycles, 16.09 ms
+     - 221,733 cycles, 2.26 ms
+
+In mode D the last iteration must start by cycle 1,360,467 (the end of the
+inverse transform before it), which is 13.84 ms into the 16.67 ms symbol.
+Iterations therefore stop earlier than they need to, never later. With
+strobes at the symbol's length the budgets end the final copy pass at least
+221,733 cycles (2.26 ms) before the next strobe, where at 85 MHz they allow
+it to end at the strobe. The deadline only acts on a symbol whose
+processing starts long after its strobe, as after an underrun. The sustained
+workload's 16 iterations and final copy pass end 868,006 cycles after the
+strobe (10.21 ms at 85 MHz, 8.83 ms at 98.304 MHz). The workload run gives
+that figure at 11.764 ns, and at 10.172 ns with mode D strobes 1,416,667 or
+1,638,400 cycles apart (``make grade-bench``, run record Workload at the
+product's strobe spacing).
+
+Other counts in cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL has no time-out. The counts below are all of its constants and
+counters that measure time in ``clk`` cycles. Its other counters count cells,
+carriers, samples, addresses, iterations and events (the status counters).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles
+     - At 85 MHz
+     - At 98.304 MHz
+     - Effect at 98.304 MHz
+   * - iteration budget in the deadline
+     - 54,000
+     - 635 us
+     - 549 us
+     - none, an iteration takes the same cycles (52,451 on the workload)
+   * - copy pass budget in the deadline; longest wait of a late start
+     - 2,200
+     - 25.9 us
+     - 22.4 us
+     - none
+   * - cycles since the strobe (22 bits), held at its top value
+     - 4,194,303
+     - 49.34 ms
+     - 42.67 ms
+     - none, longer than every deadline and every symbol
+   * - status, symbol time (21 bits), held at its top value
+     - 2,097,151
+     - 24.67 ms
+     - 21.33 ms
+     - none, the same in cycles; in modes A and B a final copy can end
+       later, up to cycle 2,266,667, at either clock
+   * - status, longest iteration (17 bits), held at its top value
+     - 131,071
+     - 1.54 ms
+     - 1.33 ms
+     - none
+   * - status, latest inverse transform (15 bits), held at its top value
+     - 32,767
+     - 385 us
+     - 333 us
+     - none
+   * - twiddle table fill after a core reset, 512 words of 43 cycles
+     - 22,016
+     - 259 us
+     - 224 us
+     - the table is ready 35 us sooner after a core reset
+   * - synchronized ring request held before a set is taken
+     - 5
+     - 58.8 ns
+     - 50.9 ns
+     - none, the ring holds its request until it sees the acknowledge
+   * - synchronizer stages on ``clk`` (core reset, ring request)
+     - 2
+     - 23.5 ns
+     - 20.3 ns
+     - each stage has 10.17 ns to settle instead of 11.76 ns
+   * - latencies: SRAM read 2, twiddle 3, butterfly read to write 8,
+       mask 7, clip 12, clip pair read to write 15
+     - 2 to 15
+     - 24 to 176 ns
+     - 20 to 153 ns
+     - none
+
 Floorplan and clocking
 ----------------------
 
