@@ -4,6 +4,7 @@ TWIDDLE_WIDTH ?= 14
 
 include flow/config.mk
 include tools/tools.mk
+include tests/grade/grade.mk
 
 design = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
 export DESIGN_NAME := $(call design,top)
@@ -23,7 +24,36 @@ LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
 export SDC_FILE = flow/$(DESIGN_NAME).sdc
-SDC_FILES = $(SDC_FILE) /opt/signoff/sdc.tcl
+# constraint files that SDC_FILE sources, where it is a grade's file on top of the base's
+SDC_DEPS ?=
+SDC_FILES = $(SDC_FILE) $(SDC_DEPS) /opt/signoff/sdc.tcl
+# the mode files (func, shift) of the configuration
+SDC_STEM = flow/$(DESIGN_NAME)
+# skew budgeted at capture registers after the tree, where a configuration names them
+CAPTURE_SKEW_WRAPPERS ?=
+CAPTURE_SKEW_CELL ?=
+export CAPTURE_SKEW_WRAPPERS CAPTURE_SKEW_CELL
+CAPTURE_SKEW_SCRIPT = $(if $(CAPTURE_SKEW_WRAPPERS),flow/capture_skew.tcl)
+# the reset fan-out after named synchronizers built as a tree of buffers, where a configuration names them
+RESET_TREE_SYNCHRONIZERS ?=
+RESET_TREE_FANOUT ?=
+RESET_TREE_CELLS ?=
+export RESET_TREE_SYNCHRONIZERS RESET_TREE_FANOUT RESET_TREE_CELLS
+RESET_TREE_SCRIPT = $(if $(RESET_TREE_SYNCHRONIZERS),flow/reset_tree.tcl)
+
+# a speed grade (make GRADE=98m ...) is the base's design laid out again to its own constraints and settings in its
+# own build folder; its file sets them
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(DESIGN_NAME)_$(GRADE).mk
+
+# its design file for sign-off: the base's, with its own clock period and constraints
+.PHONY: design-file
+design-file: $(BUILD)/design.json
+$(BUILD)/design.json: design.json flow/$(DESIGN_NAME)_$(GRADE).design.json scripts/eco_design.py
+	mkdir -p $(BUILD)
+	python3 scripts/eco_design.py design.json flow/$(DESIGN_NAME)_$(GRADE).design.json . > $@
+endif
 
 # the ECO revision: the patched sources in a copy under build/, its layout beside the base's
 ECO_SOURCE = build/eco
@@ -163,7 +193,7 @@ $(BUILD)/5_scan.odb: $(STAMPS)/scan
 
 # clock trees, then setup and hold repair at both corners
 $(STAMPS)/cts: $(BUILD)/5_scan.odb FORCE
-	$(call stamp,$(BUILD)/5_scan.odb flow/cts.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
+	$(call stamp,$(BUILD)/5_scan.odb flow/cts.tcl flow/load.tcl flow/report.tcl $(SDC_FILES) $(RESET_TREE_SCRIPT) $(CAPTURE_SKEW_SCRIPT),RESET_TREE_SYNCHRONIZERS RESET_TREE_FANOUT RESET_TREE_CELLS CAPTURE_SKEW_WRAPPERS CAPTURE_SKEW_CELL CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS)
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD)/5_scan.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@:.odb=.def) REPORT_DIR=$(REPORTS) $(call layout_step,flow/cts.tcl,6_cts)
@@ -210,14 +240,14 @@ $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v &: $(FINAL)/$(DESIGN_NAME)
 	INPUT_DB=$< OUTPUT_LEF=$(VIEWS)/$(DESIGN_NAME).lef OUTPUT_NETLIST=$(VIEWS)/$(DESIGN_NAME).v \
 	    $(call layout_step,flow/views.tcl,views)
 
-$(VIEWS)/$(DESIGN_NAME).%.sdc: $(FINAL)/$(DESIGN_NAME).odb flow/mode_view.tcl $(SDC_FILES) flow/$(DESIGN_NAME).%.sdc
+$(VIEWS)/$(DESIGN_NAME).%.sdc: $(FINAL)/$(DESIGN_NAME).odb flow/mode_view.tcl $(SDC_FILES) $(SDC_STEM).%.sdc
 	mkdir -p $(VIEWS)
-	INPUT_DB=$< VIEW_SDC=flow/$(DESIGN_NAME).$*.sdc OUTPUT_SDC=$@ $(call layout_step,flow/mode_view.tcl,view_$*_sdc)
+	INPUT_DB=$< VIEW_SDC=$(SDC_STEM).$*.sdc OUTPUT_SDC=$@ $(call layout_step,flow/mode_view.tcl,view_$*_sdc)
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib $(VIEWS)/$(DESIGN_NAME)_%.spef: $(FINAL)/$(DESIGN_NAME).odb flow/timing_views.tcl $(SDC_FILES)
 	mkdir -p $(VIEWS)
 	INPUT_DB=$< VIEW_LIB_FILES="$(VIEW_LIB_$*)" VIEW_RCX_RULES=$(VIEW_RCX_$*) VIEW_CAP_SCALE=$(VIEW_CAP_SCALE_$*) \
-	    VIEW_SDC=flow/$(DESIGN_NAME).func.sdc \
+	    VIEW_SDC=$(SDC_STEM).func.sdc \
 	    VIEW_LIBRARY=$(DESIGN_NAME)_$* OUTPUT_LIB=$(VIEWS)/$(DESIGN_NAME)_$*.lib OUTPUT_SPEF=$(VIEWS)/$(DESIGN_NAME)_$*.spef \
 	    $(call layout_step,flow/timing_views.tcl,view_$*)
 
@@ -227,9 +257,20 @@ CLOCK_REPORT_DB ?= $(BUILD)/$(CLOCK_REPORT_STAGE).odb
 clock_parasitics = $(if $(filter 6_cts,$(1)),placement,$(if $(filter 7_groute,$(1)),global_routing,extracted))
 clock-report: $(CLOCK_REPORT_DB)
 	INPUT_DB=$< CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_PARASITICS=$(call clock_parasitics,$(CLOCK_REPORT_STAGE)) \
-	    SDC_FILE=flow/$(DESIGN_NAME).func.sdc CLOCK_REPORT_FILE=$(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt \
+	    SDC_FILE=$(SDC_STEM).func.sdc CLOCK_REPORT_FILE=$(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt \
 	    $(call layout_step,scripts/clock_report.tcl,$(CLOCK_REPORT_STAGE)_clock)
 	cat $(REPORTS)/$(CLOCK_REPORT_STAGE)_clock.rpt
+
+# slack by path class of a stage: ideal clocks at placement, the tree's clocks after it, with each stage's parasitics
+CLASS_STAGE ?= 4_place
+CLASS_SLACK_MAX ?= 1.0
+class_parasitics = $(if $(filter 4_place 4_spares 5_scan,$(1)),ideal,$(if $(filter 6_cts,$(1)),placement,$(if $(filter 7_groute,$(1)),global_routing,extracted)))
+.PHONY: path-classes
+path-classes: $(BUILD)/$(CLASS_STAGE).odb
+	INPUT_DB=$< CLASS_STAGE=$(CLASS_STAGE) CLASS_PARASITICS=$(call class_parasitics,$(CLASS_STAGE)) \
+	    CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_REPORT=$(REPORTS)/$(CLASS_STAGE)_classes.rpt \
+	    $(call layout_step,scripts/path_classes.tcl,$(CLASS_STAGE)_classes)
+	sed -n '1,/^classes:/p' $(REPORTS)/$(CLASS_STAGE)_classes.rpt
 
 # routing usage by layer in the clip unit's tiles of the final layout
 REGION_UNIT ?= u_clip_unit
@@ -256,20 +297,34 @@ early: $(BUILD)/4_place.odb
 	test -f signoff/$(DESIGN_NAME).toml
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/4_place.def
 
-# every stage from the sources, then the sign-off of the three revisions, each in both modes, two at a time, and
-# then the project's own checks on each, the front unit bench, the port traces of every bench run of each revision,
-# the SRAM access counts, the power breakdowns and the three final proofs; the command's verdicts are kept for the
-# exit status
+# the 98.304 MHz speed grade, by the rules above in its own folder with its own settings
+.PHONY: grade grade-checks
+grade:
+	$(MAKE) GRADE=98m design-file synth final views
+
+# its own checks: scan shift, one clock a chain, reset, floorplan with spares, clock report, spare map, views,
+# power breakdown and the final proof; its port traces are not compared with the 85 MHz ones, since ring_clk keeps
+# 50 ns and the cycles of the two clocks line up differently
+grade-checks:
+	$(MAKE) GRADE=98m scan-shift chain-clocks reset-check floorplan-check clock-report spare-map views-check \
+	    views-arrivals power-breakdown final-equivalence CLOCK_REPORT_STAGE=8_hold
+
+# every stage from the sources, then the sign-off of the three revisions and the speed grade, each in both modes,
+# two at a time, and then the project's own checks on each, the front unit bench, the port traces of every bench
+# run of each revision, the SRAM access counts, the power breakdowns and the final proofs; the command's verdicts
+# are kept for the exit status
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 signoff: $(SYNTH_NETLIST) $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(BUILD)/final.png $(VIEW_FILES) \
          eco-source $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_FINAL)/$(DESIGN_NAME).gds eco-views \
-         metal-source $(METAL_SYNTH_NETLIST) $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds metal-views
+         metal-source $(METAL_SYNTH_NETLIST) $(METAL_FINAL)/$(DESIGN_NAME).odb $(METAL_FINAL)/$(DESIGN_NAME).gds metal-views \
+         grade
 	scripts/signoff_revisions.sh $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
 	$(MAKE) scan-shift chain-clocks reset-check floorplan-check clock-report trace-compare spare-map views-check views-arrivals CLOCK_REPORT_STAGE=8_hold
 	$(MAKE) eco-checks eco-paths metal-checks metal-paths front-bench
 	$(MAKE) trace-runs eco-trace-runs metal-trace-runs macro-accesses
 	$(MAKE) power-breakdown eco-power-breakdown metal-power-breakdown
 	$(MAKE) final-equivalence eco-equivalence metal-equivalence
+	$(MAKE) grade-checks grade-bench
 	exit $$(cat build/signoff_status)
 
 # the timing views in corner order: every clock-to-output arc shorter at the fast corner than at the typical one,
@@ -283,9 +338,9 @@ views-check: $(VIEW_FILES)
 views-arrivals: $(VIEW_FILES)
 	for run in "slow slow_1p08V_125C" "typ typ_1p20V_25C" "fast fast_1p32V_m40C"; do set -- $$run; \
 	    for source in signoff view; do \
-	        if [ $$source = signoff ]; then spef=$(SIGNOFF_OUT)/$(DESIGN_NAME)/parasitics/$$2.spef; \
+	        if [ $$source = signoff ]; then spef=$(SIGNOFF_OUT)/$(notdir $(BUILD))/parasitics/$$2.spef; \
 	        else spef=$(VIEWS)/$(DESIGN_NAME)_$$1.spef; fi; \
-	        SIGNOFF_DIR=$(SIGNOFF_OUT)/$(DESIGN_NAME) PATH_CORNER=$$2 PATH_SDC=flow/$(DESIGN_NAME).func.sdc \
+	        SIGNOFF_DIR=$(SIGNOFF_OUT)/$(notdir $(BUILD)) PATH_CORNER=$$2 PATH_SDC=$(SDC_STEM).func.sdc \
 	            PORT_SPEF=$$spef $(OPENROAD) scripts/port_arrivals.tcl > $(REPORTS)/arrivals_$$1_$$source.rpt 2>&1 \
 	            || { tail -20 $(REPORTS)/arrivals_$$1_$$source.rpt; exit 1; }; \
 	    done; \

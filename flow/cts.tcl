@@ -6,6 +6,15 @@ source flow/report.tcl
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(REPORT_DIR)/6_cts_tree.rpt
 
+# a configuration that builds its reset fan-out as a tree, or budgets skew at some capture registers, does so here,
+# ahead of timing repair
+if {[info exists ::env(RESET_TREE_SYNCHRONIZERS)] && $::env(RESET_TREE_SYNCHRONIZERS) ne ""} {
+    source flow/reset_tree.tcl
+}
+if {[info exists ::env(CAPTURE_SKEW_WRAPPERS)] && $::env(CAPTURE_SKEW_WRAPPERS) ne ""} {
+    source flow/capture_skew.tcl
+}
+
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

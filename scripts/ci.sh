@@ -44,6 +44,11 @@ step eco-source make eco-source
 step eco-function signoff_verdict build/ci/eco_function.log signoff/lagan_mod_eco.toml --only "${SIGNOFF_ECO_FUNCTION:-lock,design,bench}"
 step metal-source make metal-source
 step metal-function signoff_verdict build/ci/metal_function.log signoff/lagan_mod_metal.toml --only "${SIGNOFF_METAL_FUNCTION:-lock,design,bench}"
+step grade-design make GRADE=98m design-file
+step grade-function signoff_verdict build/ci/grade_function.log signoff/lagan_mod_98m.toml --only "${SIGNOFF_GRADE_FUNCTION:-lock,design,bench}"
+step grade-bench make grade-bench
+step grade-place make GRADE=98m place
+step grade-early signoff_verdict build/ci/grade_early.log signoff/lagan_mod_98m.toml --early build/lagan_mod_98m/4_place.def
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -1,11 +1,11 @@
 #!/bin/bash
 # usage: scripts/signoff_revisions.sh [SIGNOFF FLAGS], from make signoff
-# signs off the three revisions, two at a time, and exits non-zero if any run did not pass; with SIGNOFF_OUT_ROOT
+# signs off the three revisions and the speed grade, two at a time, and exits non-zero if any run did not pass; with SIGNOFF_OUT_ROOT
 # set, each run writes its reports and log in a folder of that name under it
 set -u
 cd "$(dirname "$0")/.."
 
-revisions="lagan_mod lagan_mod_eco lagan_mod_metal"
+revisions="lagan_mod lagan_mod_eco lagan_mod_metal lagan_mod_98m"
 pids=()
 previous_log=""
 previous_pid=""
