@@ -386,3 +386,75 @@ first, in release 1.2.2, and the rest in release 1.3.
        to 1.2.x built from their commits. The goal ``power_mw`` max 19.5
        goes into the common configuration of the three revisions.
      - ``goals`` in the three revisions' release runs of 1.3
+
+Release 1.4
+-----------
+
+The plan for the 98.304 MHz speed grade was reviewed by one reviewer who had
+the requirements, the plan, the design at release 1.3 and the flow reports
+of a clean rebuild. Two findings were serious and three medium, and all
+were fixed in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R17
+     - The common configuration named the 85 MHz ``func`` constraints, and
+       an included file cannot be overridden, so the grade would be signed
+       off at 11.764 ns and its period goal would fail. An SDC that only
+       sets the period gets 0.306 ns of setup uncertainty from the 3% rule,
+       under the specification's least of 0.353 ns.
+     - serious
+     - The mode tables move into each configuration's own file, unchanged
+       for the three 85 MHz revisions; the grade's ``func`` constraints set
+       10.172 ns and 0.353 ns on ``clk``, in ``func`` alone.
+     - the grade's ``sdc`` and ``goals`` items; the period goal seen
+       failing on the 85 MHz constraints (``runs/grade_98m.rst``)
+   * - R18
+     - Sign-off runs the bench, the gate-level runs, the mutants and the
+       power workload at the first clock of the design file, 11.764 ns, so
+       the grade's bench would not run at its period and its power would be
+       measured 13.5% off its SDC.
+     - serious
+     - The grade has its own design file, made from ``design.json`` with
+       ``clk`` at 10.172 ns by the same script as the clamp revision's.
+     - the grade's ``bench``, ``gatesim``, ``mutants`` and ``power``
+       items; the 85 MHz revisions' ``record`` still compared
+   * - R19
+     - Into the 2048x64 SRAMs' ``read_data`` registers the macro's access,
+       the register's setup and the uncertainty take 10.18 ns of the
+       period, and no placement of the data path closes the rest.
+     - medium
+     - Two ``sg13g2_buf_1`` on each of the 52 leaves of the 188 registers
+       (about 0.18 ns of capture skew) after the tree; the paths out of
+       ``read_data`` checked at placement for that slack.
+     - slack by path class at placement, after the tree and after routing:
+       SRAM reads -0.055 to +0.136 ns routed, paths out of ``read_data``
+       over 4 ns at every stage (``runs/grade_98m.rst``)
+   * - R20
+     - Both sign-off modes hold ``test_mode``, so the recovery from
+       ``test_mode`` through repair's buffer chains is timed only by the
+       flow, with little margin.
+     - medium
+     - The reset fan-out after the core's synchronizer multiplexer is a
+       clustered buffer tree, built by the flow and judged by the flow's
+       recovery figure.
+     - the flow's recovery class after routing: -0.092 ns in a run with
+       repair's chains, +0.969 ns with the tree (``runs/grade_98m.rst``)
+   * - R21
+     - The bench spaces mode D strobes by 1,416,667 cycles, 14.41 ms at
+       98.304 MHz, against the product's 1,638,400, and the deadline figure
+       of the plan was taken at the nominal period.
+     - medium
+     - A bench of the project's own runs the sustained workload at the
+       product's spacing; the specification gives every cycle count with
+       its time at both clocks, mode D's last iteration by cycle 1,360,467
+       (13.84 ms).
+     - ``make grade-bench`` (``runs/grade_bench.rst``); specification,
+       Cycle counts at 98.304 MHz

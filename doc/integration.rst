@@ -3,8 +3,9 @@ Lagan-MOD integration notes
 
 ``lagan_mod`` is a hard block for the exciter chip, placed between the coder
 block to the north and the converter block to the south. It is delivered in
-three revisions, each as GDS, LEF, Liberty for the slow, typical and fast
-corners, a Verilog netlist, SPEF by corner and SDC by mode.
+three revisions at 85 MHz and a speed grade at 98.304 MHz (Speed grade,
+below), each as GDS, LEF, Liberty for the slow, typical and fast corners, a
+Verilog netlist, SPEF by corner and SDC by mode.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,51 @@ mute). In the base and ECO revisions the bit is a shift flop of the chain
 with no function. It reads back as written in all three, so a host can write
 the same sets to every revision, and a host that leaves the bit at 0 sees the
 base revision's output from the metal-only revision.
+
+Speed grade
+-----------
+
+From release 1.4 the base is also delivered as a 98.304 MHz speed grade,
+``lagan_mod_98m``, for a chip that runs its converter and the modulator
+from one clock of 2,048 times 48 kHz. It is the base's RTL laid out again
+with ``clk`` at 10.172 ns, so it has the base's function (no clamp and no
+mute: CONTROL bits 11 and 12 are shift flops with no function, as in the
+base) and masks of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Configuration
+     - Built by
+     - Views
+   * - 85 MHz (base, ECO, metal-only)
+     - 11.764 ns
+     - ``signoff/lagan_mod*.toml`` above
+     - as above
+     - as above
+   * - 98.304 MHz
+     - 10.172 ns
+     - ``signoff/lagan_mod_98m.toml``
+     - ``make grade``
+     - ``build/lagan_mod_98m/views``
+
+The grade has the base's outline, pins and pin order, SRAM places, grid and
+spare plan: its LEF view has the base's size and the same 76 pin shapes, and
+only the antenna figures of the pins and the obstructions differ. Its GDS,
+netlist, Liberty, SPEF and SDC views are its own and must not be mixed with
+the 85 MHz ones. The port budgets keep their values in ns (coder 5.3 ns,
+converter 4.7 ns, strobe 6.4 ns, ring 25 ns against ``ring_clk``), so the
+block's own share of a ``clk`` port path is 1.59 ns shorter than at
+85 MHz. ``ring_clk`` stays at 50 ns, and scan shift at 50 ns on both
+clocks. The RTL counts its symbol deadlines in ``clk`` cycles from the
+85 MHz symbol lengths, so at 98.304 MHz every deadline falls earlier in the
+symbol than it needs to (specification, Cycle counts at 98.304 MHz).
+
+The capture registers of the three 2048x64 SRAMs' read data are clocked
+about 0.18 ns after the rest of their tree, and the core's reset fan-out is
+a buffer tree; neither changes the block's pins or views in kind.
 
 Spare cells and masks
 ---------------------

@@ -37,6 +37,8 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``release_1_3`` base       sign-off           0 (+1.528)          0      +0.102    2 tracks (global)     0             864,260
 ``release_1_3`` ECO        sign-off           0 (+1.529)          0      +0.101    0 (incremental)       0             868,205
 ``release_1_3`` metal      sign-off           0 (+1.528)          0      +0.102    0 (incremental)       0             864,260
+``grade_98m`` first        routing (flow)     -0.055              -1.36  +0.106    2 tracks (global)     0             859,376
+``grade_98m``              sign-off           0 (+0.134)          0      +0.103    3 tracks (global)     0             859,944
 
 ``clock_gating``           sign-off           0 (+1.443)          0      +0.103    5 tracks, then 0      0             838,434
 =========================  =================  ==================  =====  ========  ====================  ============  =======
@@ -97,6 +99,12 @@ global route's, which detailed routing cleared.
 The run record Bench instructions per cycle counts the instructions per simulated ``clk`` cycle of the bench's framing
 run under callgrind at release 1.2.2 (b012979) and at the power release's two RTL changes, a897a08 and 9b2752b, in
 the clamp and base revisions (``make bench-instructions``). Together the changes add 1.4% per cycle. It ran no layout.
+
+``grade_98m`` is the 98.304 MHz speed grade: ``first`` is its first layout, the base's flow with only the period and
+uncertainty changed, timed by the flow on sign-off's kind of parasitics, and the other row its whole sign-off with the
+capture skew and the reset tree (working tree of 0edf5dc, which failed ``record`` alone, having no row yet). Its area
+is the routed layout's standard cells less the macros. ``runs/grade_bench.rst`` runs the sustained workload at the
+grade's period with mode D strobes at the product's spacing; it ran no layout.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
 sign-off's ``record`` check compares later runs with it.
