@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 85 MHz
+     - core clock, 85 MHz (98.304 MHz in the speed grade)
    * - ``rst_n``
      - in
      - 1

@@ -26,7 +26,8 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 11.764 ns (85 MHz), 50 ns in scan shift
+     - 11.764 ns (85 MHz); 10.172 ns in the 98.304 MHz grade; 50 ns in scan
+       shift
      - every unit except the ring
    * - ``ring_clk``
      - 50 ns (20 MHz)

@@ -16,6 +16,23 @@ lagan_mod,setup_slack_ns,1.52845
 lagan_mod,synth_cells,42568
 lagan_mod,timed_endpoints,31502
 lagan_mod,wire_length_um,2.72738e+06
+lagan_mod_98m,bench_cycles,3.02232e+06
+lagan_mod_98m,bench_iteration_cycles,52451
+lagan_mod_98m,bench_symbol_cycles,868006
+lagan_mod_98m,bench_transform_cycles,24675
+lagan_mod_98m,cell_area_um2,859944
+lagan_mod_98m,core_area_um2,4.14605e+06
+lagan_mod_98m,die_area_um2,4.1859e+06
+lagan_mod_98m,excepted_endpoints,4836
+lagan_mod_98m,exceptions,8
+lagan_mod_98m,hold_slack_ns,0.102985
+lagan_mod_98m,max_delays_ns,60.172
+lagan_mod_98m,period_ns,10.172
+lagan_mod_98m,power_mw,17.6336
+lagan_mod_98m,setup_slack_ns,0.133764
+lagan_mod_98m,synth_cells,42473
+lagan_mod_98m,timed_endpoints,31502
+lagan_mod_98m,wire_length_um,2.69452e+06
 lagan_mod_eco,bench_cycles,3.0217e+06
 lagan_mod_eco,bench_iteration_cycles,52451
 lagan_mod_eco,bench_symbol_cycles,868006
