@@ -41,7 +41,8 @@ endpoints in brackets. A dash means no path within 4.0 ns.
      - After the tree
      - Global route
      - Routed, after hold repair
-   * - SRAM reads into ``read_data`` (three 2048x64 macros)
+   * - SRAM reads into ``read_data`` (all nine macros; the failing ends
+       are the three 2048x64 macros')
      - -0.102 (186)
      - -0.082 (133)
      - -0.073 (78)
@@ -184,13 +185,17 @@ routed recovery from ``test_mode`` is +0.969 ns, and sign-off's recovery
 from the synchronizers passed.
 
 Other classes were not changed: clock gate enables, port paths and the stall
-loop kept over 0.9 ns after routing in every run.
+loop kept over 0.9 ns after routing in every run. The stall loop (next read
+address, hazard compare, stall register, the four banks' enables) is the
+base's RTL and keeps its one-cycle stall; its worst path had 3.4 ns or more
+wherever it came within the 4 ns bound.
 
 Result
 ------
 
 Slack by class of the taken layout (``make GRADE=98m path-classes
-CLASS_STAGE=... CLASS_SLACK_MAX=4.0``), in ns:
+CLASS_STAGE=... CLASS_SLACK_MAX=4.0``), in ns. The summaries of every class
+report, setup and hold, are in ``runs/grade_98m_classes.txt``.
 
 .. list-table::
    :header-rows: 1
