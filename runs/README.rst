@@ -39,6 +39,7 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``release_1_3`` metal      sign-off           0 (+1.528)          0      +0.102    0 (incremental)       0             864,260
 ``grade_98m`` first        routing (flow)     -0.055              -1.36  +0.106    2 tracks (global)     0             859,376
 ``grade_98m``              sign-off           0 (+0.134)          0      +0.103    3 tracks (global)     0             859,944
+``release_1_4`` grade      sign-off           0 (+0.134)          0      +0.103    3 tracks (global)     0             859,944
 
 ``clock_gating``           sign-off           0 (+1.443)          0      +0.103    5 tracks, then 0      0             838,434
 =========================  =================  ==================  =====  ========  ====================  ============  =======
@@ -103,7 +104,9 @@ the clamp and base revisions (``make bench-instructions``). Together the changes
 ``grade_98m`` is the 98.304 MHz speed grade: ``first`` is its first layout, the base's flow with only the period and
 uncertainty changed, timed by the flow on sign-off's kind of parasitics, and the other row its whole sign-off with the
 capture skew and the reset tree (working tree of 0edf5dc, which failed ``record`` alone, having no row yet). Its area
-is the routed layout's standard cells less the macros. ``runs/grade_bench.rst`` runs the sustained workload at the
+is the routed layout's standard cells less the macros. ``release_1_4`` is the plain ``make signoff`` of commit 1944bda, which signed the three 85 MHz revisions off with
+release 1.3's layouts and figures, byte for byte, and the grade with the figures of its record run.
+``runs/grade_bench.rst`` runs the sustained workload at the
 grade's period with mode D strobes at the product's spacing; it ran no layout.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
