@@ -64,19 +64,19 @@ fa12165f3eb0f9a3 (clamp) and a802263397c9d374 (metal-only), as in release
 synthesized netlists are equal too. The GDS files differ between builds in
 their time stamps alone.
 
-=============================  ==========  ==========  ==========  ==========
-Figure                         Base        Clamp       Metal-only  Grade
-=============================  ==========  ==========  ==========  ==========
-clk period, ns                 11.764      11.764      11.764      10.172
-setup slack, slow corner, ns   +1.528      +1.529      +1.528      +0.134
-hold slack, fast corner, ns    +0.102      +0.101      +0.102      +0.103
-registers on port paths, ns    0.103       0.098       0.103       0.326
-power, mW                      15.333      15.342      15.334      17.634
-static IR drop                 0.040%      0.040%      0.040%      0.099%
-synthesized cells              42,568      42,803      42,622      42,473
-mutants caught                 26/30 18/20 26/30 18/20 26/30 18/20 26/30 18/20
-bench CPU, s                   23.0        22.7        18.0        18.1
-=============================  ==========  ==========  ==========  ==========
+=============================  ============  ============  ============  ============
+Figure                         Base          Clamp         Metal-only    Grade
+=============================  ============  ============  ============  ============
+clk period, ns                 11.764        11.764        11.764        10.172
+setup slack, slow corner, ns   +1.528        +1.529        +1.528        +0.134
+hold slack, fast corner, ns    +0.102        +0.101        +0.102        +0.103
+registers on port paths, ns    0.103         0.098         0.103         0.326
+power, mW                      15.333        15.342        15.334        17.634
+static IR drop                 0.040%        0.040%        0.040%        0.099%
+synthesized cells              42,568        42,803        42,622        42,473
+mutants caught                 26/30 18/20   26/30 18/20   26/30 18/20   26/30 18/20
+bench CPU, s                   23.0          22.7          18.0          18.1
+=============================  ============  ============  ============  ============
 
 The grade's mutants are the base's six survivors (9, 13, 20, 22, 99, 105),
 and ``make macro-accesses`` catches number 13 on the shared RTL
