@@ -105,7 +105,7 @@ module lagan_mod
   assign test_enable = test_mode | scan_en;
   assign front_enable = front_busy | cell_valid | (|slot_release) | config_update;
   assign engine_enable = engine_active;
-  assign output_enable = output_busy | send_start | copy_active;
+  assign output_enable = output_busy | send_start | send_cut | copy_active;
   assign twiddle_fill_enable = twiddle_filling;
 
   clock_gate u_front_gate (
@@ -424,6 +424,7 @@ module lagan_mod
     .clk          (output_clk),
     .buffer_clk   (buffer_clk),
     .rst_n        (core_rst_n),
+    .sym_strobe   (sym_strobe),
     .copy_valid   (copy_valid),
     .copy_buffer  (copy_buffer),
     .copy_word    (copy_word),

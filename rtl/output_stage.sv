@@ -2,6 +2,7 @@ module output_stage (
   input  logic        clk,
   input  logic        buffer_clk,
   input  logic        rst_n,
+  input  logic        sym_strobe,
   input  logic        copy_valid,
   input  logic        copy_buffer,
   input  logic [10:0] copy_word,
@@ -74,8 +75,9 @@ module output_stage (
   assign word = buffer_select ? read_data_b : read_data_a;
   assign sample = zero_mode ? 32'd0 : (next_sample[0] ? word[63:32] : word[31:0]);
 
-  // a new symbol stops the old one at once, but a sample already offered stays until taken
-  assign load = sending & available & (~iq_valid | iq_ready) & ~send_start;
+  // a strobe stops the leaving symbol in its own cycle, and a new symbol replaces it; a sample already
+  // offered stays until taken
+  assign load = sending & available & (~iq_valid | iq_ready) & ~send_start & ~sym_strobe;
   assign last_sample = remaining == 13'd1;
   assign word_done = load & next_sample[0];
 
@@ -97,12 +99,15 @@ module output_stage (
       remaining <= {1'b0, send_guard} + 13'd4096;
       word_present <= 1'b0;
       read_wait <= 2'b00;
-      send_cut <= sending;
-    end else begin
       send_cut <= 1'b0;
+    end else begin
+      // the rest of a symbol still leaving at a strobe is dropped and counted as a cut
+      send_cut <= sym_strobe & sending;
       read_wait <= {read_wait[0], read_request};
       word_present <= (word_present | arrive) & ~word_done;
-      if (load) begin
+      if (sym_strobe) begin
+        sending <= 1'b0;
+      end else if (load) begin
         next_sample <= next_sample + 12'd1;
         remaining <= remaining - 13'd1;
         sending <= ~last_sample;

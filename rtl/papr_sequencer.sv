@@ -272,9 +272,12 @@ module papr_sequencer
       last_transform <= '0;
       last_symbol <= '0;
     end else begin
+      // an iteration that a strobe abandons before its inverse transform is not timed
       if (issue && stage == OP_CLIP) begin
         timing_iteration <= 1'b1;
         iteration_cycles <= 17'd1;
+      end else if (begin_symbol) begin
+        timing_iteration <= 1'b0;
       end else if (timing_iteration && ~&iteration_cycles) begin
         iteration_cycles <= iteration_cycles + 17'd1;
       end
