@@ -41,7 +41,9 @@ class MetalPatch(eco_patch.Patch):
         self.patched_registers = []
         super().index_base()
 
-    # registers whose next state the patch changes
+    # registers whose next state the patch changes; synthesis of the patched copy may move a register's enable
+    # between its data input and its clock gates, so where the data differ the next state is compared with every
+    # gate's enable folded in
     def changed_registers(self):
         changed = []
         for name, (cell, pins) in sorted(self.eco.instances.items()):
@@ -49,9 +51,32 @@ class MetalPatch(eco_patch.Patch):
                 continue
             eco = self.signature(self.eco, pins["D"], self.eco_signatures)
             base = self.signature(self.base, self.base.instances[name][1]["D"], self.base_signatures)
-            if eco != base:
+            if eco != base and self.next_state(self.eco, name, self.eco_signatures) != \
+                    self.next_state(self.base, name, self.base_signatures):
                 changed.append(name)
         return changed
+
+    def next_state(self, netlist, register, cache):
+        enable = MASK
+        for net in self.gate_enables(netlist, register):
+            enable &= self.signature(netlist, net, cache)
+        data = self.signature(netlist, netlist.instances[register][1]["D"], cache)
+        return (data & enable) | (self.register_value(register) & ~enable & MASK)
+
+    def gate_enables(self, netlist, register):
+        """the functional enables of every clock gate between a register and its clock port"""
+        enables = []
+        clock = netlist.instances[register][1]["CLK"]
+        while netlist.driver.get(clock) is not None:
+            cell, pins = netlist.instances[netlist.driver[clock][0]]
+            if cell.startswith("sg13g2_slgcp"):
+                enables.append(pins["GATE"])
+                clock = pins["CLK"]
+            elif cell.startswith("sg13g2_buf") or cell.startswith("sg13g2_inv"):
+                clock = pins["A"]
+            else:
+                sys.exit(f"metal_patch: {register} is clocked through {cell}")
+        return enables
 
     def register_value(self, name):
         return self.source_value(("register", name))
