@@ -192,11 +192,14 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. Its supply pins are
 vertical TopMetal1 straps, 2.2 um wide, at a pitch of 75.6 um per net: VSS at
-x = 18.4 + 75.6 k um (53 straps) and VDD at x = 56.2 + 75.6 k um (52 straps),
-each running the height of the core. The chip feeds them from horizontal
-TopMetal2 straps across the whole block, VDD at y = 133, 383, 633 and 883 um
-and VSS at y = 258, 508, 758 and 1008 um of the block (a pitch of 250 um per
-net), with TopVia2 arrays at every crossing with a strap of its own net.
+x = 18.4 + 75.6 k um and VDD at x = 56.2 + 75.6 k um, 52 straps each, running
+the height of the core. A short VSS strap of the same width stands at
+x = 1777.58 um over column 3 and runs from y = 698.67 um to 1062.81 um. The
+chip feeds them from horizontal TopMetal2 straps across the whole block, VDD
+at y = 133, 383, 633 and 883 um and VSS at y = 258, 508, 758 and 1008 um of
+the block (a pitch of 250 um per net), with TopVia2 arrays at every crossing
+with a strap of its own net. The short strap therefore takes vias at
+y = 758 and 1008 um only.
 
 The static IR drop limit of 3% per rail is the block's own share. It is
 checked with the crossings above as ideal sources, so the chip's TopMetal2
@@ -213,9 +216,11 @@ two-stage synchronizer on their own clock. In test mode (``test_mode`` high)
 the synchronizers pass the reset pins straight through.
 
 The ring's host must leave at least two ``ring_clk`` cycles after
-``ring_rst_n`` rises before it shifts, and must not update the ring more than
-once every 16 ``ring_clk`` cycles (an update inside that window is refused and
-counted). After a core reset the block fetches the ring's registers itself.
+``ring_rst_n`` rises before it shifts, and at least nine ``ring_clk`` cycles
+from an accepted update to the next, because an update sooner is refused and
+counted. After a core reset the block fetches the ring's registers itself,
+and an update in the first eight ``ring_clk`` cycles after ``rst_n`` rises
+can be refused (interface description, Configuration ring).
 
 Coder
 -----

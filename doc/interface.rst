@@ -245,10 +245,13 @@ the core's status. The configuration part of the chain keeps what was shifted
 in, so it reads back as written. The new set then crosses to the core, which
 uses it as the specification's Configuration section describes.
 
-An update is refused while the previous set is still crossing (about 16
-``ring_clk`` cycles after an accepted update), and the refusal is counted.
-Updates are accepted while the core is in reset, and the set written last is
-sent to the core when its reset ends.
+An update is refused and counted up to 8 ``ring_clk`` cycles after an
+accepted update, while that set crosses, and accepted from 9. A refused update
+changes neither the registers nor the chain, and its count appears in bits
+29:28 at the next accepted update. Updates are accepted while the core is in
+reset, and the set written last is sent to the core when its reset ends. That
+set crosses like any update, so an update about 2 to 8 ``ring_clk`` cycles
+after ``rst_n`` rises is refused and counted as well.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +351,8 @@ sent to the core when its reset ends.
      - write
      - 0
    * - 248:232
-     - longest iteration since the core reset, in ``clk`` cycles
+     - longest iteration since the core reset, in ``clk`` cycles, one less
+       than the spacing of successive iterations
      - read
      - 0
    * - 263:249
@@ -392,7 +396,7 @@ built and delivered.
    * - ECO (``lagan_mod_eco``)
      - enables the minimum-envelope clamp of the clip unit (specification,
        clip unit); it crosses to the core with the rest of the set and
-       applies with the super frame, like the threshold
+       applies from the next symbol assembled, like the threshold
      - a shift flop of the chain with no function
    * - metal-only (``lagan_mod_metal``)
      - a shift flop of the chain with no function
@@ -472,12 +476,12 @@ Where requests meet
        same slot
    * - output buffer
      - a copy pass and the sending of a symbol
-     - they use different buffers; a strobe during a copy delays the start
-       of sending until the copy ends
+     - they use different buffers; a strobe during a clip or copy pass
+       delays the start of sending until the pass ends
    * - output stream
      - a strobe while the previous symbol is still leaving
-     - the sample already offered completes, the rest is dropped, the new
-       symbol starts
+     - the sample already offered completes and the rest is dropped,
+       whether or not a new symbol starts
    * - configuration crossing
      - a ring update while a set is still crossing
      - refused and counted; the set in flight arrives unchanged

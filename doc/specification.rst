@@ -740,18 +740,23 @@ therefore recognised by an SDC cell with ``cell_frame`` high. The block takes
 the frame format (and the rest of the active set) at that cell, and the counts
 follow from it until the next super frame starts.
 
-After a core reset, and whenever the block waits for a frame start, cells are
-accepted and discarded until an SDC cell with ``cell_frame`` high arrives.
-A cell whose type does not match the expected order, or a ``cell_frame``
-inside a frame, is a framing error: the error is counted, the frame being
-received is dropped (its slot stays empty), and the block waits for the next
-super frame start, taking the offending cell as that start if it qualifies.
-Type 3 cells are framing errors too.
+After a core reset or a framing error, cells are accepted and discarded
+without a count until an SDC cell with ``cell_frame`` high arrives. After a
+complete super frame the block expects the first cell of the next one, and
+any other cell is a framing error.
 
-Only transmission frames that arrived completely are assembled. A dropped
-frame keeps its multiplex frame number, so its slot stays empty, and the rest
-of the broken super frame produces no symbols. The assembler goes on with the
-next super frame.
+A cell whose type does not match the expected order, a ``cell_frame`` inside
+a frame, or a first cell of a frame without ``cell_frame`` is a framing
+error. The error is counted, the frame being received is dropped (its slot
+stays empty), and the block waits for the next super frame start, taking the
+offending cell as that start if it qualifies. Type 3 cells inside a super
+frame are framing errors too.
+
+Only transmission frames that arrived completely are assembled. A frame is
+numbered when its first cell is taken, so a dropped frame whose first cell
+was taken keeps its multiplex frame number and leaves its slot empty. The
+rest of the broken super frame produces no symbols, and the assembler goes on
+with the next super frame.
 
 ``cell_ready`` is low during a core reset, until the first register set has
 arrived, and while the buffer that the next cell belongs to is still in use
@@ -953,9 +958,9 @@ In the ECO revision, with floor_enable set, samples with P != 0 and 64 P <
 T^2 are raised to magnitude T/8 with the same phase: y = (T uI + 2^17) >> 18,
 likewise for Q, and c = y - x. A zero sample has no phase and stays zero.
 The rounding is exact over the whole product, whose magnitude reaches 2^30 -
-2^15 (T = 32767, uI = -32768). The floor decision is registered beside the region decision, and
-the bit follows the symbol as the threshold does: it applies whole with its
-super frame. With floor_enable clear, the ECO revision gives the base
+2^15 (T = 32767, uI = -32768). The floor decision is registered beside the
+region decision. The bit applies from the next symbol assembled, like the
+threshold. With floor_enable clear, the ECO revision gives the base
 revision's output in every cycle.
 
 Tone mask
@@ -1017,7 +1022,7 @@ strobe, using the budgets below. If not, it goes straight to the copy pass.
 The budgets are upper bounds. An iteration measures about 52,500 cycles and a
 transform about 24,700.
 
-The shortest strobe spacing is the symbol budget, 32,200 + 54,000 N cycles
+Strobes must be at least the symbol budget apart, 32,200 + 54,000 N cycles
 (896,200 for N = 16). Mode D at 16 iterations uses at most 63% of its nominal
 period.
 
@@ -1040,27 +1045,38 @@ At each strobe:
 - Normal: the symbol processed since the previous strobe has a finished copy,
   and no copy is running. Its processing stops and it starts leaving. The next
   assembled symbol starts processing.
-- Strobe during a copy: the start waits until the copy ends, with ``iq_valid``
-  low meanwhile (at most 2,200 cycles). Counted as a late start.
-- Strobe before the first result: no copy of that symbol has finished. A
-  symbol of Ng + 4096 zero samples is sent in its place, with the guard
-  length of its mode. Counted as a zero symbol.
+- Strobe during a copy: the start waits until the clip or copy pass ends,
+  with ``iq_valid`` low meanwhile (at most 2,200 cycles). Counted as a late
+  start.
+- Strobe before the first result: no copy of that symbol has finished or is
+  running. A symbol of Ng + 4096 zero samples is sent in its place, with the
+  guard length of its mode. Counted as a zero symbol.
 - Strobe while the previous symbol is still leaving (a slow converter or a late
-  start): a transfer already offered completes, the rest of that symbol is
-  discarded, and the new one starts. Counted as a cut symbol.
-- Strobe with no symbol assembled: nothing is sent for that period
-  (``iq_valid`` low) and processing starts as soon as the next symbol is
-  assembled, its deadline still counted from that strobe. Counted as an
-  underrun.
+  start): from the cycle of the strobe on, that symbol offers no new sample. A
+  sample already offered stays until taken and the rest of the symbol is
+  discarded, whether the next symbol starts at once, after a copy or not at
+  all. Counted as a cut symbol. A strobe that finds only the symbol's last
+  sample waiting is not a cut.
+- Strobe that finds no assembled symbol to start: the symbol processed before
+  it still leaves as above, and processing starts as soon as the next symbol
+  is assembled, its deadline still counted from that strobe. Counted as an
+  underrun, at the first strobe after a core reset too. A strobe that finds no
+  symbol in processing sends nothing for that period (``iq_valid`` low).
 
 The first strobe after a core reset starts processing the first symbol and
 sends nothing. A strobe that finds the engine inside an operation other than
 a copy lets that operation finish (at most one transform) before the next
-symbol starts, whose deadline still counts from the strobe. The output stage
-offers a processed symbol's samples at most one every two cycles, since each
-buffer word is fetched by a read of two cycles, and a zero symbol's, which
-need no read, at up to one a cycle; a zero symbol's first sample is offered
-two cycles sooner after its start.
+symbol starts, whose deadline still counts from the strobe.
+
+For a processed symbol that starts at a strobe, ``iq_valid`` rises in the
+sixth cycle after the cycle in which ``sym_strobe`` is high, and for a zero
+symbol in the fourth. For a late start it rises in the fifth cycle after the
+last cycle of the clip or copy pass. The output stage offers a processed
+symbol's samples at a sustained rate of at most one sample every two cycles,
+since each buffer word is fetched by a read of two cycles. The two samples of
+a buffer word can leave in consecutive cycles, and after a converter stall
+three samples can leave in three cycles. A zero symbol's samples need no read
+and are offered at up to one a cycle.
 
 Before the first symbol and between symbols ``iq_valid`` is low.
 
@@ -1077,9 +1093,9 @@ The metal-only revision (``lagan_mod_metal``) can silence the output while
 processing goes on. While the active set has ``mute`` set, every symbol that
 starts leaving is sent as Ng + 4096 zero samples with the guard length of its
 own mode, exactly as a zero symbol is sent. The decision is taken when the
-symbol starts, which is at the strobe, or at the end of the copy pass for a
-late start. A muted symbol is not counted as a zero symbol, and a muted late
-start is still counted as a late start.
+symbol starts, which is at the strobe, or at the end of the clip or copy
+pass for a late start. A muted symbol is not counted as a zero symbol, and a
+muted late start is still counted as a late start.
 
 The bit changes only the samples sent. Processing, the slots, the iteration
 budget and the stall handling go on as without it, and every symbol is
@@ -1113,7 +1129,10 @@ reset, and returns them through the ring (see the interface description).
 It also measures, in ``clk`` cycles, the longest iteration since the reset
 (from the start of a clip pass to the end of the inverse transform that
 follows), the latest inverse transform, and the time from the strobe to the
-end of the copy pass of the latest finished symbol. The sustained workload
+end of the copy pass of the latest finished symbol. Only iterations whose
+inverse transform ended are timed, and the longest iteration reads one less
+than the spacing of successive iterations (52,450 on the sustained workload,
+whose iterations start 52,451 cycles apart). The sustained workload
 reads these figures back through the ring.
 
 Cycle counts at 98.304 MHz
