@@ -101,6 +101,7 @@ module lagan_mod
   logic engine_active;
   logic copy_active;
   logic send_start;
+  logic send_cut;
 
   assign test_enable = test_mode | scan_en;
   assign front_enable = front_busy | cell_valid | (|slot_release) | config_update;
@@ -296,7 +297,6 @@ module lagan_mod
   logic           send_zero;
   logic           send_buffer;
   logic [11:0]    send_guard;
-  logic           send_cut;
   logic           copy_buffer;
 
   papr_sequencer u_papr_sequencer (
