@@ -75,7 +75,9 @@
       "+test=framing",
       "+test=abnormal",
       "+test=reset",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=cuts",
+      "+test=iteration_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,8 +1,8 @@
 diff --git a/tb/lagan_mod_tb.sv b/tb/lagan_mod_tb.sv
-index 4c97c07..45aead2 100644
+index 257eabd..7c0aba9 100644
 --- a/tb/lagan_mod_tb.sv
 +++ b/tb/lagan_mod_tb.sv
-@@ -114,6 +114,7 @@ module lagan_mod_tb;
+@@ -131,6 +131,7 @@ module lagan_mod_tb;
    bit         symbol_was_late [SYMBOL_CAPACITY];
    bit         symbol_was_cut [SYMBOL_CAPACITY];
    int         symbol_result [SYMBOL_CAPACITY];
@@ -10,7 +10,7 @@ index 4c97c07..45aead2 100644
  
    // clocked state
    longint cycle = 0;
-@@ -170,6 +171,7 @@ module lagan_mod_tb;
+@@ -200,6 +201,7 @@ module lagan_mod_tb;
    logic [RING_LENGTH-1:0] chain_value = '0;
    bit                        ring_busy = 1'b0;
    bit                        ring_actions_done = 1'b0;
@@ -18,7 +18,7 @@ index 4c97c07..45aead2 100644
  
    logic [RING_LENGTH-1:0] status_chain = '0;
    int                        status_iteration = 0;
-@@ -363,6 +365,7 @@ module lagan_mod_tb;
+@@ -393,6 +395,7 @@ module lagan_mod_tb;
        symbol_was_late[s] = 1'b0;
        symbol_was_cut[s] = 1'b0;
        symbol_result[s] = -1;
@@ -26,16 +26,16 @@ index 4c97c07..45aead2 100644
      end
      if (symbol_total == 0 || cell_total == 0 || set_total == 0) begin
        fail($sformatf("case %s is incomplete: %0d symbols, %0d cells, %0d sets", case_path, symbol_total, cell_total, set_total));
-@@ -424,7 +427,7 @@ module lagan_mod_tb;
-       count_cut++;
+@@ -455,7 +458,7 @@ module lagan_mod_tb;
        start_after_cut = 1'b1;
+       cut_close = cycle;
      end
 -    if (symbol_result[symbol] == 7 && !symbol_zero[symbol]) begin
 +    if (symbol_result[symbol] == 7 && !symbol_zero[symbol] && !symbol_muted[symbol]) begin
        count_zero++;
      end
      receive_active = 1'b0;
-@@ -1052,11 +1055,101 @@ module lagan_mod_tb;
+@@ -1103,11 +1106,101 @@ module lagan_mod_tb;
      end
      core_reset(0);
      rewind(segment_item(0, "symbols", 0, 0), segment_item(0, "symbols", 1, 0));

@@ -1,8 +1,8 @@
 diff --git a/tb/lagan_mod_tb.sv b/tb/lagan_mod_tb.sv
-index 4c97c07..c1c75d0 100644
+index 257eabd..71fc23d 100644
 --- a/tb/lagan_mod_tb.sv
 +++ b/tb/lagan_mod_tb.sv
-@@ -1038,6 +1038,46 @@ module lagan_mod_tb;
+@@ -1089,6 +1089,46 @@ module lagan_mod_tb;
      check_status("at the end");
    endtask
  
@@ -49,8 +49,8 @@ index 4c97c07..c1c75d0 100644
    // ring and core resets in traffic: the case runs on the ring's reset values,
    // so a ring reset leaves the output as it was; after the core reset the cells
    // start again from line 0 and the output again from the first symbol
-@@ -1393,7 +1433,7 @@ module lagan_mod_tb;
-       case_name = "reset";
+@@ -1782,7 +1822,7 @@ module lagan_mod_tb;
+       case_name = "abnormal";
      end
      void'($value$plusargs("case=%s", case_name));
 -    case_path = {"tests/cases/", case_name};
@@ -58,7 +58,7 @@ index 4c97c07..c1c75d0 100644
      void'($value$plusargs("cycles=%d", cycle_override));
      read_files();
      if (error_count > 0) begin
-@@ -1412,6 +1452,7 @@ module lagan_mod_tb;
+@@ -1803,6 +1843,7 @@ module lagan_mod_tb;
          cycle_limit *= 2;
          run_resets();
        end
