@@ -26,10 +26,10 @@ First review
        symbol, and a strobe before the first copy finds no result.
      - high
      - An iteration starts only if it and the final copy end before the
-       nominal period. A strobe during a copy delays the start until the copy
-       ends, and a strobe before the first result sends a zero symbol. Both
-       are counted.
-     - ``abnormal``
+       nominal period. A strobe during a clip or copy pass delays the start
+       until the pass ends, and a strobe before the first result sends a
+       zero symbol. Both are counted.
+     - ``abnormal``, ``cuts``
    * - L2
      - After a reset or a format change the interleaver reads frames never
        written, whose contents are unknown after power-up.
@@ -164,9 +164,10 @@ Second review
    * - R5
      - A strobe while the previous symbol is still leaving is undefined.
      - medium
-     - The offered sample completes, the rest is dropped, the new symbol
-       starts, and the event is counted.
-     - ``abnormal``
+     - From the strobe's own cycle the symbol offers no new sample. The
+       offered sample completes, the rest is dropped whether or not a new
+       symbol starts, and the event is counted (release 1.5, R22).
+     - ``abnormal``, ``cuts``
    * - R6
      - A ring reset during the transfer loads a mixed set into the core.
      - medium
@@ -458,3 +459,40 @@ were fixed in release 1.4.
        (13.84 ms).
      - ``make grade-bench`` (``runs/grade_bench.rst``); specification,
        Cycle counts at 98.304 MHz
+
+Release 1.5
+-----------
+
+Two faults of the RTL of releases 1.0 to 1.4 were found by running the block
+at its ports against the specification, with a converter that keeps its
+rate through the strobe and with strobes inside an iteration. Both reach
+every revision and the speed grade, and both were fixed in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R22
+     - The output stage dropped a leaving symbol only when the sequencer's
+       start request reached it, two cycles after the strobe or at the end of
+       a late start's copy, and never when nothing was to start. Samples of
+       the cut symbol led the next one, and a strobe with nothing to start
+       neither cut the symbol nor counted it. The bench held ``iq_ready`` low
+       after every such strobe, so the case never arose there.
+     - high
+     - ``sym_strobe`` blocks the output stage's load in its own cycle, and
+       the drop and the cut count follow the strobe. The output stage's
+       clock gate stays open for the cycle of the cut pulse.
+     - ``cuts``; the cut check of every run
+   * - R23
+     - An iteration abandoned by a strobe after its clip pass was timed on
+       into the next symbol, so the longest-iteration status read 54,511
+       cycles where a whole iteration reads 52,450.
+     - medium
+     - Timing stops when the next symbol begins.
+     - ``iteration_status``
