@@ -120,6 +120,15 @@ size and pins; their antenna figures and obstructions, and the GDS,
 netlists, Liberty and SPEF views, are new. The coder block must send the
 standard's cell counts (Coder, below).
 
+Release 1.5 drops a leaving symbol from the cycle of the strobe on and times
+only whole iterations in the status (specification, Output and Status), in
+every revision and in the speed grade. The base and the grade are new
+layouts of that RTL, so their base layers differ from release 1.4's and each
+needs a full mask set. The clamp and metal-only revisions are made on the new
+base as before, and the metal-only revision reuses every mask of release
+1.5's base except the eight above. The outline, pin shapes, SRAM places, grid
+and spare plan are unchanged, and every view is new.
+
 Outline and pins
 ----------------
 
@@ -238,7 +247,7 @@ Test
 Scan uses nine muxed-D chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``.
 Every chain holds flops of one clock, so no shift path crosses between the
 clocks, whose hold the constraints do not time.
-The clock gates that synthesis infers (1,009 from release 1.3 on) take
+The clock gates that synthesis infers (about 1,000 from release 1.3 on) take
 ``scan_en`` on their test enable, so every gated register shifts.
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 20 MHz.
 In functional operation ``test_mode`` and ``scan_en`` must be held low. The
