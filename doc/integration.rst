@@ -213,8 +213,9 @@ y = 758 and 1008 um only.
 The static IR drop limit of 3% per rail is the block's own share. It is
 checked with the crossings above as ideal sources, so the chip's TopMetal2
 grid and the package must keep their drop within the chip's remaining budget.
-On the sustained workload the block draws about 15.3 mW at the typical
-corner from release 1.3 on, and about 23 mW in releases 1.0 to 1.2.2.
+On the sustained workload the block draws about 15.6 mW at the typical
+corner in release 1.5, 15.3 mW in releases 1.3 and 1.4 and about 23 mW in
+releases 1.0 to 1.2.2. The 98.304 MHz grade draws about 17.5 mW.
 
 Clocks and resets
 -----------------

@@ -38,6 +38,10 @@ Run                        Stage reached      WNS (worst setup)   TNS    Hold   
 ``release_1_3`` ECO        sign-off           0 (+1.529)          0      +0.101    0 (incremental)       0             868,205
 ``release_1_3`` metal      sign-off           0 (+1.528)          0      +0.102    0 (incremental)       0             864,260
 ``grade_98m`` first        routing (flow)     -0.055              -1.36  +0.106    2 tracks (global)     0             859,376
+``release_1_5`` base       sign-off           0 (+1.358)          0      +0.102    2 tracks (global)     0             867,359
+``release_1_5`` ECO        sign-off           0 (+1.358)          0      +0.101    0 (incremental)       0             871,257
+``release_1_5`` metal      sign-off           0 (+1.358)          0      +0.102    0 (incremental)       0             867,359
+``release_1_5`` grade      sign-off           0 (+0.134)          0      +0.102    2 tracks (global)     0             865,364
 ``grade_98m``              sign-off           0 (+0.134)          0      +0.103    3 tracks (global)     0             859,944
 ``release_1_4`` grade      sign-off           0 (+0.134)          0      +0.103    3 tracks (global)     0             859,944
 
@@ -106,7 +110,9 @@ uncertainty changed, timed by the flow on sign-off's kind of parasitics, and the
 capture skew and the reset tree (working tree of 0edf5dc, which failed ``record`` alone, having no row yet). Its area
 is the routed layout's standard cells less the macros. ``release_1_4`` is the plain ``make signoff`` of commit 1944bda, which signed the three 85 MHz revisions off with
 release 1.3's layouts and figures, byte for byte, and the grade with the figures of its record run.
-``runs/grade_bench.rst`` runs the sustained workload at the
+``release_1_5`` is the ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of 04dcd2b: new layouts
+of the base and the grade with the strobe cut and the iteration status mended, and the clamp and metal-only
+revisions made on the new base. ``runs/grade_bench.rst`` runs the sustained workload at the
 grade's period with mode D strobes at the product's spacing; it ran no layout.
 
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by ``signoff run --record``; the
