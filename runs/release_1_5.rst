@@ -265,7 +265,27 @@ product's mode D spacing (``BENCH PASS``, 3,465,790 cycles).
 Release runs
 ------------
 
-``signoff run --release`` was started at 03:42 on each configuration of
-the same build, at the release commit 8077b70 with the new record in place,
-two at a time with their benches apart, and had not ended when this record
-was committed.
+``signoff run --release`` then ran on each configuration of the same
+build, at the release commit 8077b70 with the new record in place, with its
+own output folder: the base and the clamp revision from 03:42, beside CI in
+another clone for 26 minutes, and the metal-only revision and the grade from
+04:34, so that up to four ran at once. All four passed with ``record``
+compared, ending at 05:23:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lagan_mod_metal: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lagan_mod_98m: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Under that load the bench took 31.5, 29.7, 34.4 and 33.9 s of CPU (base,
+clamp, metal-only, grade) of the 40 s allowed, against 21.9 to 23.5 s in
+the record run.
+
+No plain ``make signoff`` of the release commit has run; the record run's
+sources are the release's, and the release runs compared its figures.
